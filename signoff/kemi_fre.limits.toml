@@ -40,3 +40,8 @@ output_ns = [0.0, 0.425]
 [[goal]]
 figure = "bench_packets_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: 702.054 x 141.210 um, eight ways at 54%
+[[goal]]
+figure = "die_area_um2"
+max = 99137.1

@@ -26,3 +26,8 @@ name = "clk"
 modes = ["func"]
 period_ns = 0.941
 uncertainty_ns = [0.008, 0.028]
+
+# outline fixed at RTL freeze: 67.716 x 136.620 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9251.4
