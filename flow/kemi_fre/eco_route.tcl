@@ -46,11 +46,10 @@ utl::info FLW 130 "[llength $endpoints] endpoints short of $eco_hold_margin ps o
 
 # Slew
 # A key net that crosses two ways from a buffer in a channel can end over
-# the kit's 320 ps on the extracted layout (tr7: place5546/Y at 363 ps).
-# Every buffer with a pin over 90% of the limit becomes a BUFx6f, and any
-# other cell with such a pin is reported. A way's input pin has no limit in
-# its view and shows up here only because of the design-wide limit below.
-set_max_transition [expr {0.9 * 320}] [current_design]
+# the limit on the extracted layout (tr7: place5546/Y at 363 ps against the
+# kit's 320). Every buffer with a pin over 90% of the SDC's limit becomes a
+# BUFx6f, and any other cell with such a pin is reported.
+set_max_transition [expr {0.9 * 150}] [current_design]
 file mkdir build/kemi_fre/reports
 set report build/kemi_fre/reports/5_4_eco_slew.rpt
 report_check_types -max_slew -violators > $report

@@ -52,6 +52,36 @@ write_timing_model -library_name kemi_way_$corner -cell_name kemi_way \
 # the arcs do not contain. The top would take it off every clock-to-output
 # arc and add it to every setup check. The insertion delay is set to zero,
 # as the arcs assume.
+# Input transition limit
+# Every input pin but the clock carries the boundary budget, so the top's
+# repairs and its sign-off hold each net into a way to it.
+set input_transition_limit 150
+set stream [open $out_dir/kemi_way_$corner.lib]
+set text [read $stream]
+close $stream
+set limited 0
+set pin_pattern {(\n\s*pin\("([^"]+)"\) \{\n(\s*)direction : input;\n)}
+set position 0
+set result ""
+while {[regexp -start $position -indices $pin_pattern $text match header name indent]} {
+  lassign $match start end
+  set pin_name [string range $text {*}$name]
+  append result [string range $text $position $end]
+  if {$pin_name ne "clk"} {
+    append result "[string range $text {*}$indent]max_transition : $input_transition_limit;\n"
+    incr limited
+  }
+  set position [expr {$end + 1}]
+}
+append result [string range $text $position end]
+if {$limited == 0} {
+  utl::error FLW 81 "no input pins found in the timing model"
+}
+set stream [open $out_dir/kemi_way_$corner.lib w]
+puts -nonewline $stream $result
+close $stream
+utl::info FLW 82 "max_transition $input_transition_limit ps on $limited input pins"
+
 if {$::env(VIEW_CLOCK) ne "propagated"} {
   set stream [open $out_dir/kemi_way_$corner.lib]
   set text [read $stream]
