@@ -52,7 +52,33 @@ proc faster_twin {cell} {
   return [expr {[llength $cells] ? [lindex $cells 0] : ""}]
 }
 
+# A swap that speeds one branch of a net can break hold on another. It
+# stands only when every endpoint in the cell's fanout keeps the hold
+# margin, or loses nothing where it was already short of it.
+proc hold_slacks {inst} {
+  set outputs [get_pins -of_objects $inst -filter "direction == output"]
+  set slacks [dict create]
+  foreach endpoint [all_fanout -from $outputs -endpoints_only -flat] {
+    set slack [get_property $endpoint slack_min]
+    if {[string is double -strict $slack]} {
+      dict set slacks [get_full_name $endpoint] $slack
+    }
+  }
+  return $slacks
+}
+
+proc keeps_hold {before after} {
+  global eco_swap_hold_margin
+  dict for {endpoint slack} $after {
+    if {$slack < $eco_swap_hold_margin && $slack < [dict get $before $endpoint] - 0.01} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set margin $eco_setup_margin
+set refused [dict create]
 for {set round 1} {$round <= 20} {incr round} {
   set paths [find_timing_paths -corner slow -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
@@ -66,17 +92,26 @@ for {set round 1} {$round <= 20} {incr round} {
         continue
       }
       set inst [get_cells -of_objects $pin]
-      if {[regexp {^(eco_)?hold[0-9]+$} [get_full_name $inst]]} {
+      set name [get_full_name $inst]
+      if {[regexp {^(eco_)?hold[0-9]+$} $name] || [dict exists $refused $name]} {
         continue
       }
-      set twin [faster_twin [get_property $inst ref_name]]
-      if {$twin ne ""} {
-        replace_cell $inst $twin
+      set master [get_property $inst ref_name]
+      set twin [faster_twin $master]
+      if {$twin eq ""} {
+        continue
+      }
+      set before_swap [hold_slacks $inst]
+      replace_cell $inst $twin
+      if {[keeps_hold $before_swap [hold_slacks $inst]]} {
         incr swaps
+      } else {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        dict set refused $name 1
       }
     }
   }
-  utl::info FLW 96 "round $round: [llength $paths] paths short of the margin, $swaps cells swapped"
+  utl::info FLW 96 "round $round: [llength $paths] paths short of the margin, $swaps cells swapped, [dict size $refused] refused for hold"
   if {$swaps == 0} {
     break
   }

@@ -36,6 +36,7 @@ set grt_hold_margin 4
 set slew_margin 20
 
 set eco_setup_margin 5
+set eco_swap_hold_margin 4
 
 # tr7's extracted layout still had three shift paths of the packer's FIFO
 # 0.2 to 1.1 ps short of hold. With a margin of 2 ps the sign-off of the

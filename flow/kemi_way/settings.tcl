@@ -21,6 +21,7 @@ set bank_side_density 45
 # Clock tree and repair (ps)
 set hold_margin 10
 set eco_setup_margin 5
+set eco_swap_hold_margin 4
 
 # Power grid check before detailed routing: activity of data nets, the
 # specification's allowance per register file (W) and drop limit (%)
