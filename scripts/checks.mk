@@ -25,6 +25,7 @@ SIGNOFF_OUT ?= build/signoff
 #   make check-clock CLOCK_ARGS="--facts tests/cases/clock_report_bad/clock_SS.facts \
 #     tests/cases/clock_report_bad/clock_FF.facts"
 #   make check-ir IR_ARGS="--way-mw 400"
+#   make top-check TOP_CHECK_EDIT=tests/cases/top_floorplan_bad/edit.tcl TOP_CHECK_OUT=build/checks/top_floorplan_bad
 
 .PHONY: checks check-scan check-four-state check-flat-timing check-clock check-targets check-ir
 

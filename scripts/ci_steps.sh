@@ -34,6 +34,7 @@ lane_flow() {
   step way_floorplan_check make way-check
   step way_early signoff run signoff/kemi_way.toml --early build/kemi_way/3_place.odb --out build/signoff_ci/kemi_way.early
   step top_place make top-place
+  step top_floorplan_check make top-check
   step top_early make top-early
 }
 
@@ -44,7 +45,7 @@ wait
 
 passed=0
 failed=0
-for name in function_top function_way way_place way_floorplan_check way_early top_place top_early; do
+for name in function_top function_way way_place way_floorplan_check way_early top_place top_floorplan_check top_early; do
   if [ ! -f build/ci/$name.result ]; then
     echo "FAIL $name (no result)"
     failed=$((failed + 1))

@@ -105,6 +105,21 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(CTS_VIEW_FILES) $(TOP_BUILD)/
 top-early: $(TOP_BUILD)/3_place.odb $(WAY_VIEWS)
 	signoff run signoff/kemi_fre.toml --early $< --out build/h_flow_top/early -D views=$(VIEWS)
 
+# Floorplan and scan targets of the placed top. TOP_CHECK_EDIT can name a
+# Tcl fault sourced on the database before its facts are read.
+TOP_CHECK_ODB ?= $(TOP_BUILD)/3_place.odb
+TOP_CHECK_OUT ?= $(TOP_BUILD)
+TOP_CHECK_EDIT ?=
+
+.PHONY: top-check
+
+top-check: $(TOP_CHECK_ODB)
+	mkdir -p $(TOP_CHECK_OUT)/logs && rm -f $(TOP_CHECK_OUT)/floorplan_facts.json
+	FACTS_ODB=$< FACTS_JSON=$(TOP_CHECK_OUT)/floorplan_facts.json FACTS_EDIT=$(TOP_CHECK_EDIT) \
+	  openroad -threads 4 -no_init -no_splash -exit flow/kemi_fre/floorplan_facts.tcl \
+	  > $(TOP_CHECK_OUT)/logs/facts.log 2>&1 || { tail -n 40 $(TOP_CHECK_OUT)/logs/facts.log; exit 1; }
+	python3 scripts/check_top_floorplan.py $(TOP_CHECK_OUT)/floorplan_facts.json flow/kemi_fre/settings.tcl
+
 # Back end
 # Every stage reads the views that the tree was balanced with, and each
 # depends on the one before, so that top-final rebuilds from a clean
