@@ -666,7 +666,10 @@ def mixed_traffic(case, count, keys):
 
 def run_reset():
     case = Case("reset", 103)
-    boot(case, enable=0)
+
+    # rst_n is already low at the first rising edge, so one cycle here makes
+    # the first reset exactly the minimum of 2 edges from the start state
+    boot(case, enable=0, reset_cycles=1)
     changed = [(1, 0), (6, 15), (3, 7)]
     case.frame([write(way, k, case.rng.getrandbits(32)) for way, k in changed]
                + [read(way, k) for way, k in changed]
@@ -1399,9 +1402,12 @@ def run_protocol():
             expect_outcome(case, key, "replace", victim, case.model.slots(key)[victim])
     boot(case, enable=0)
 
-    # reset in each cycle of a way read's flight
+    # Reset in each cycle of a way read's flight. The status record is on
+    # m_axis 18 cycles after the frame is accepted, and ways 0 and 7, which
+    # end the two chains, get a reset in every one of those cycles.
     for way in range(WAYS):
-        for delay in range(8):
+        delays = 18 if way in (0, WAYS - 1) else 8
+        for delay in range(delays):
             case.frame([read(way, WAY_ID)])
             case.idle(delay)
             boot(case, enable=0)
