@@ -31,6 +31,7 @@ signoff:
 
 -include flow/kemi_way/way.mk
 -include flow/kemi_fre/top.mk
+-include flow/views/views.mk
 -include scripts/checks.mk
 
 clean:

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 summary=${SIGNOFF_SUMMARY:-build/signoff_summary}
 export SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff}
 
-all_steps=(way_flow way_signoff way_views top_flow top_signoff scan four_state flat_timing clock ir targets)
+all_steps=(way_flow way_signoff way_views top_flow top_signoff scan four_state flat_timing clock ir targets views)
 if [ $# -eq 0 ]; then
   steps=("${all_steps[@]}")
 else
@@ -98,6 +98,8 @@ run_step() {
       check_step ir make check-ir ;;
     targets)
       check_step targets make check-targets ;;
+    views)
+      check_step views make views check-views ;;
   esac
 }
 

@@ -53,8 +53,9 @@ write_timing_model -library_name kemi_way_$corner -cell_name kemi_way \
 # arc and add it to every setup check. The insertion delay is set to zero,
 # as the arcs assume.
 # Input transition limit
-# Every input pin but the clock carries the boundary budget, so the top's
-# repairs and its sign-off hold each net into a way to it.
+# Every input pin but the clock and the supplies carries the boundary
+# budget, so the top's repairs and its sign-off hold each net into a way
+# to it.
 set input_transition_limit 150
 set stream [open $out_dir/kemi_way_$corner.lib]
 set text [read $stream]
@@ -67,7 +68,7 @@ while {[regexp -start $position -indices $pin_pattern $text match header name in
   lassign $match start end
   set pin_name [string range $text {*}$name]
   append result [string range $text $position $end]
-  if {$pin_name ne "clk"} {
+  if {$pin_name ni {clk VDD VSS}} {
     append result "[string range $text {*}$indent]max_transition : $input_transition_limit;\n"
     incr limited
   }
