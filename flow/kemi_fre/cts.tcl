@@ -144,10 +144,12 @@ foreach corner {slow fast} {
 
 # Spine balance
 # The tree builder balances neither the gated branches against each other
-# nor the spine against the ways. Each branch is brought to the mean
-# arrival at the ways' registers at the slow corner by a chain of small
-# buffers at its root: first a common chain ahead of the spine's feed for
-# the latest branch, then one for each branch that is still early.
+# nor the spine against the ways. Each branch gets a chain of small buffers
+# at its root: first a common chain ahead of the spine's feed for the
+# latest branch, then one for each branch that is still early. The spine's
+# clock is mostly cell delay and the ways' partly wire, so no chain matches
+# both corners. The stage count is the one that leaves the smaller of the
+# two mismatches, at SS and at FF, against the ways' registers.
 proc branch_sinks {net} {
   set sinks {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
@@ -169,9 +171,9 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   dict set branches [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] [branch_sinks $gated_net]
 }
 
-proc branch_mean {sinks} {
+proc branch_mean {sinks {corner slow}} {
   sta::worst_slack_cmd max
-  set arrivals [lmap pin $sinks {clock_arrival $pin slow}]
+  set arrivals [lmap pin $sinks {clock_arrival $pin $corner}]
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
@@ -181,25 +183,51 @@ proc delay_branch {pin stages} {
   }
 }
 
-# A BUFx2 stage adds about 17 ps at the slow corner. The common chain
-# grows one stage at a time, since no stage can be taken back once the
-# latest branch is late.
+# A BUFx2 stage adds about 17 ps at SS and 10 ps at FF.
 set stage_delay 17.0
-proc latest_branch {} {
-  global branches
-  return [tcl::mathfunc::max {*}[lmap {root sinks} $branches {branch_mean $sinks}]]
+set stage_delay_fast 10.0
+proc balance_stages {sinks} {
+  global target stage_delay stage_delay_fast
+  set early_slow [expr {[branch_mean $sinks slow] - $target(slow)}]
+  set early_fast [expr {[branch_mean $sinks fast] - $target(fast)}]
+  set best 0
+  set best_mismatch [expr {max(abs($early_slow), abs($early_fast))}]
+  for {set stages 1} {$stages <= 30} {incr stages} {
+    set mismatch [expr {max(abs($early_slow + $stages * $stage_delay), abs($early_fast + $stages * $stage_delay_fast))}]
+    if {$mismatch < $best_mismatch} {
+      set best $stages
+      set best_mismatch $mismatch
+    }
+  }
+  return $best
 }
 
+proc latest_branch {} {
+  global branches
+  set latest ""
+  set latest_mean ""
+  dict for {root sinks} $branches {
+    set mean [branch_mean $sinks]
+    if {$latest eq "" || $mean > $latest_mean} {
+      set latest $sinks
+      set latest_mean $mean
+    }
+  }
+  return $latest
+}
+
+# The common chain grows one stage at a time, since no stage can be taken
+# back once the latest branch is late.
 set common_stages 0
-while {$target(slow) - [latest_branch] > $stage_delay} {
+while {[balance_stages [latest_branch]] > 0} {
   delay_branch [get_pins clk_spine_buf/A] 1
   estimate_parasitics -placement
   incr common_stages
 }
 
-# The common chain hangs on the root net, and the placer had put its first
-# stage 109 um down the spine, which loaded the root with that wire. Its
-# stages go back next to the spine's feed, in the rows below it.
+# The placer had put the common chain's first stage 109 um down the spine,
+# which loaded the net ahead of it with that wire. Its stages go back next
+# to the spine's feed buffer, in the rows below it.
 set spine_feed [[ord::get_db_block] findInst clk_spine_buf]
 set feed_location [$spine_feed getLocation]
 set stage_pin [$spine_feed findITerm A]
@@ -225,7 +253,7 @@ utl::info FLW 97 "common chain: $common_stages buffers"
 for {set round 0} {$round < 3} {incr round} {
   set added 0
   dict for {root sinks} $branches {
-    set stages [expr {int(round(($target(slow) - [branch_mean $sinks]) / $stage_delay))}]
+    set stages [balance_stages $sinks]
     if {$stages > 0} {
       delay_branch $root $stages
       incr added $stages
@@ -242,8 +270,8 @@ for {set round 0} {$round < 3} {incr round} {
 # The H-tree and the spine's feed stay as built from here on. Every cell
 # of the clock tree is held in place, so that the hold buffers that follow
 # cannot push it aside and undo the balance.
-set_dont_touch [get_nets {clk clk_root clk_west_arm clk_east_arm clk_west clk_east clk_ways01 clk_ways23 clk_ways45 clk_ways67}]
-set_dont_touch [get_cells {clk_root_buf clk_west_arm_buf clk_east_arm_buf clk_west_buf clk_east_buf clk_ways*_buf clk_spine_buf clk_ungated_buf}]
+set_dont_touch [get_nets {clk clk_root clk_west_arm clk_east_arm clk_west clk_east clk_ways01 clk_ways23 clk_ways45 clk_ways67 clk_spine_feed}]
+set_dont_touch [get_cells {clk_root_buf clk_west_arm_buf clk_east_arm_buf clk_west_buf clk_east_buf clk_ways*_buf clk_spine_feed_buf clk_east_load clk_spine_buf clk_ungated_buf}]
 
 proc hold_clock_cells {net} {
   foreach pin [$net getITerms] {
@@ -255,7 +283,10 @@ proc hold_clock_cells {net} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus FIRM
     }
-    hold_clock_cells [[$inst findITerm [expr {[clock_gate $inst] ? "GCLK" : "Y"}]] getNet]
+    set output_net [[$inst findITerm [expr {[clock_gate $inst] ? "GCLK" : "Y"}]] getNet]
+    if {$output_net ne "NULL"} {
+      hold_clock_cells $output_net
+    }
   }
 }
 hold_clock_cells $root_net

@@ -1,4 +1,4 @@
-# Top clock H-tree: clock port to one tap per way, with the spine fed from the trunk
+# Top clock H-tree: clock port to one tap per way, with the spine fed beside the ways' pairs
 
 # The tree is a binary tree laid along the strip. Each way's clk pin sits at
 # the middle of its north edge, so with the taps ordered west to east every
@@ -147,10 +147,23 @@ foreach side {west east} side_x $first_x pair_x [list [lrange $second_x 0 1] [lr
 }
 
 # Spine feed
-# The spine's registers and clock gates move to their own net. Its buffer
-# sits in the row below the root buffer, on the root's branch point, so that
-# both arms of the root see it as the same load.
+# The spine is fed from the west arm, next to the arm's buffer at the W2/W3
+# branch point, so that part of its clock runs through the same wires and
+# buffers as the ways' clocks. Fed from the root, the spine's clock was
+# nearly all cell delay, which scales more between corners than the ways'
+# wires: balanced at SS, it came 35 ps early at FF (tr7). A feed at the
+# ways' own pair level would make the spine late even without balance
+# buffers, since its tree is deeper than a way's. A dummy buffer on the
+# east arm gives both arms the same load.
 set spine_net [odb::dbNet_create $block clk_spine]
+set feed_net [odb::dbNet_create $block clk_spine_feed]
+set feed_row_y [expr {$top_row_y - 2 * $row_height}]
+set feed_buffer [place_branch_buffer clk_spine_feed_buf $second_master [lindex $second_x 1] $feed_row_y]
+connect $feed_buffer A [lindex $arm_nets 0]
+connect $feed_buffer Y $feed_net
+set east_load [place_branch_buffer clk_east_load $second_master [lindex $second_x 2] $feed_row_y]
+connect $east_load A [lindex $arm_nets 1]
+
 set spine_buffer [place_branch_buffer clk_spine_buf $spine_master $root_x [expr {$top_row_y - $row_height}]]
 foreach pin [$clock_net getITerms] {
   if {[$pin getInst] ne $root} {
@@ -158,13 +171,13 @@ foreach pin [$clock_net getITerms] {
     $pin connect $spine_net
   }
 }
-connect $spine_buffer A $root_net
+connect $spine_buffer A $feed_net
 connect $spine_buffer Y $spine_net
 
 foreach net [list $clock_net $root_net $spine_net] {
   $net setSigType CLOCK
 }
-foreach name {clk_west_arm clk_east_arm clk_west clk_east clk_ways01 clk_ways23 clk_ways45 clk_ways67} {
+foreach name {clk_west_arm clk_east_arm clk_west clk_east clk_ways01 clk_ways23 clk_ways45 clk_ways67 clk_spine_feed} {
   [$block findNet $name] setSigType CLOCK
 }
 
