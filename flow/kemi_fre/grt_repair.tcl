@@ -10,7 +10,15 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc flow/kemi_fre/kemi_fre.sdc
 
+# Slew and capacitance, first on placement estimates
+# On global-route parasitics every repeater reroutes the dirty nets, and
+# with the 150 ps limit the first repair of the top made no progress in
+# 20 minutes. Most nets are repeated here first.
 source flow/kemi_fre/route_layers.tcl
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+detailed_placement -max_displacement $legalize_displacement
+
 # The repair needs wire estimates only, so a little congestion may stand
 # here. The final route of the stage must have none.
 pin_access
