@@ -260,7 +260,7 @@ def main():
     parser.add_argument("--levels", default="kemi_way,kemi_fre")
     parser.add_argument("--corners", default="SS,FF")
     parser.add_argument("--load", type=float, default=3.0, help="output load in fF, as in the flow SDCs")
-    parser.add_argument("--max-transition", type=float, default=150.0,
+    parser.add_argument("--max-transition", type=float, default=200.0,
                         help="max_transition in ps that every input but clk must carry")
     parser.add_argument("--edit", help="sed script applied to copies of the models before they are checked")
     parser.add_argument("--out", default="build/views/checks")

@@ -49,7 +49,7 @@ utl::info FLW 130 "[llength $endpoints] endpoints short of $eco_hold_margin ps o
 # the limit on the extracted layout (tr7: place5546/Y at 363 ps against the
 # kit's 320). Every buffer with a pin over 90% of the SDC's limit becomes a
 # BUFx6f, and any other cell with such a pin is reported.
-set_max_transition [expr {0.9 * 150}] [current_design]
+set_max_transition [expr {0.9 * 200}] [current_design]
 file mkdir build/kemi_fre/reports
 set report build/kemi_fre/reports/5_4_eco_slew.rpt
 report_check_types -max_slew -violators > $report

@@ -31,12 +31,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # Port drivers and loads
-# The top may deliver any transition up to the boundary budget of 150 ps
-# at a way's input, so setup is closed at that budget and hold at a sharp
-# edge. The clock pin is driven by the top's tap buffer.
+# The top may deliver up to the boundary budget of 200 ps at a way input.
+# Sign-off wants a driving cell on every input, so the budget enters setup
+# as the transition at the driving cell's input, and hold sees a sharp
+# edge. The views carry the budget itself.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
-set_input_transition -max 150 [all_inputs -no_clocks]
-set_input_transition -min 10 [all_inputs -no_clocks]
+set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -max -lib_cell BUFx4_ASAP7_75t_L -pin Y -input_transition_rise 200 -input_transition_fall 200 \
+  [all_inputs -no_clocks]
 set_load 3 [all_outputs]
 
 set outside [at_mean_arrival clk]

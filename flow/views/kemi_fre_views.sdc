@@ -8,5 +8,5 @@ create_clock -name clk -period 941 [get_ports clk]
 # holds the paths of both modes.
 
 # Boundary transition budget, also written as max_transition on the pins
-set_input_transition -max 150 [all_inputs -no_clocks]
+set_input_transition -max 200 [all_inputs -no_clocks]
 set_input_transition -min 10 [all_inputs -no_clocks]

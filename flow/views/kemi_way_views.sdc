@@ -14,5 +14,5 @@ set_timing_derate -late 1.048 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # Boundary transition budget
 # Setup is read at the largest transition that the top may deliver and
 # hold at a sharp edge.
-set_input_transition -max 150 [all_inputs -no_clocks]
+set_input_transition -max 200 [all_inputs -no_clocks]
 set_input_transition -min 10 [all_inputs -no_clocks]

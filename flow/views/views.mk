@@ -138,8 +138,8 @@ Each timing model was written from the routed database and parasitics of
 one corner with a propagated clock. The kemi_fre model times every way
 through the kemi_way model of the same corner. The models hold the paths
 of both modes at the functional clock of 941 ps, with input transitions
-of 150 ps for setup and 10 ps for hold, and every input but clk carries
-max_transition 150 ps. They give maximum clock-to-output delays only. On
+of 200 ps for setup and 10 ps for hold, and every input but clk carries
+max_transition 200 ps. They give maximum clock-to-output delays only. On
 outputs with long wires (scan_out) the model adds the output load at the
 driver without the wire resistance, so its clock-to-output delays there
 are a few ps early. make check-views reports the figures.

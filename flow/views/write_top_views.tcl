@@ -90,7 +90,7 @@ write_timing_model -library_name kemi_fre_$corner -cell_name kemi_fre $lib_file
 # supply pins, as in the kit's libraries and the abstract. Every data
 # input gets the max_transition of the view SDC, which write_timing_model
 # does not state.
-set max_transition 150
+set max_transition 200
 set stream [open $lib_file]
 set lines [split [read $stream] \n]
 close $stream

@@ -56,7 +56,7 @@ write_timing_model -library_name kemi_way_$corner -cell_name kemi_way \
 # Every input pin but the clock and the supplies carries the boundary
 # budget, so the top's repairs and its sign-off hold each net into a way
 # to it.
-set input_transition_limit 150
+set input_transition_limit 200
 set stream [open $out_dir/kemi_way_$corner.lib]
 set text [read $stream]
 close $stream
