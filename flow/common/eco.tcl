@@ -53,28 +53,17 @@ proc faster_twin {cell} {
 }
 
 # A swap that speeds one branch of a net can break hold on another. It
-# stands only when every endpoint in the cell's fanout keeps the hold
-# margin, or loses nothing where it was already short of it.
-proc hold_slacks {inst} {
-  set outputs [get_pins -of_objects $inst -filter "direction == output"]
-  set slacks [dict create]
-  foreach endpoint [all_fanout -from $outputs -endpoints_only -flat] {
-    set slack [get_property $endpoint slack_min]
-    if {[string is double -strict $slack]} {
-      dict set slacks [get_full_name $endpoint] $slack
+# stands only when the worst hold slack through the cell's outputs, which
+# covers every endpoint in its fanout, is still at least the margin.
+proc worst_hold_through {inst} {
+  set worst ""
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
     }
   }
-  return $slacks
-}
-
-proc keeps_hold {before after} {
-  global eco_swap_hold_margin
-  dict for {endpoint slack} $after {
-    if {$slack < $eco_swap_hold_margin && $slack < [dict get $before $endpoint] - 0.01} {
-      return 0
-    }
-  }
-  return 1
+  return $worst
 }
 
 set margin $eco_setup_margin
@@ -84,7 +73,9 @@ for {set round 1} {$round <= 20} {incr round} {
   if {[llength $paths] == 0} {
     break
   }
-  set swaps 0
+  # The cells are collected before any swap, since a timing query after
+  # a swap frees the paths found above.
+  set candidates [dict create]
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -92,23 +83,26 @@ for {set round 1} {$round <= 20} {incr round} {
         continue
       }
       set inst [get_cells -of_objects $pin]
-      set name [get_full_name $inst]
-      if {[regexp {^(eco_)?hold[0-9]+$} $name] || [dict exists $refused $name]} {
-        continue
-      }
-      set master [get_property $inst ref_name]
-      set twin [faster_twin $master]
-      if {$twin eq ""} {
-        continue
-      }
-      set before_swap [hold_slacks $inst]
-      replace_cell $inst $twin
-      if {[keeps_hold $before_swap [hold_slacks $inst]]} {
-        incr swaps
-      } else {
-        replace_cell $inst [lindex [get_lib_cells */$master] 0]
-        dict set refused $name 1
-      }
+      dict set candidates [get_full_name $inst] $inst
+    }
+  }
+  set swaps 0
+  dict for {name inst} $candidates {
+    if {[regexp {^(eco_)?hold[0-9]+$} $name] || [dict exists $refused $name]} {
+      continue
+    }
+    set master [get_property $inst ref_name]
+    set twin [faster_twin $master]
+    if {$twin eq ""} {
+      continue
+    }
+    replace_cell $inst $twin
+    set hold [worst_hold_through $inst]
+    if {$hold eq "" || $hold >= $eco_swap_hold_margin} {
+      incr swaps
+    } else {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      dict set refused $name 1
     }
   }
   utl::info FLW 96 "round $round: [llength $paths] paths short of the margin, $swaps cells swapped, [dict size $refused] refused for hold"

@@ -35,9 +35,34 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 # the rows behind the pins. HB4xp67 gives 30 ps for 0.102 um2. The delay
 # cells are freed for this repair only, so that no other step drives a
 # wire with them.
+#
+# A delay cell between an input pin and its port buffer sees the full input
+# transition budget at SS: at 150 ps an HB4xp67 there took 122 ps, which left the
+# path no setup, and the setup repair then made it a fast buffer and broke
+# hold. The nets from the pins to their port buffers are held during the
+# repair, so that delay cells go behind the buffers' sharp edges. A scan
+# input drives its first flop directly and stays free.
 proc hold_repair {margin} {
+  set port_names [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+  set port_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] ni $port_names || $net eq "NULL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lappend port_nets [get_nets [$net getName]]
+    }
+  }
+  set_dont_touch $port_nets
   set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $margin -verbose
   set_dont_use $delay_cells
+  unset_dont_touch $port_nets
 }
