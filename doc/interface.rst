@@ -79,16 +79,26 @@ All ports are synchronous to the rising edge of ``clk``. ``WAYS`` is 8.
      - 0 in functional mode
    * - ``scan_in``
      - in
-     - 2 x WAYS + 2
-     - chains 2w and 2w+1 run in way w, the last two in the spine
+     - 18
+     - chains 2w and 2w+1 run in way w, chains 16 and 17 in the spine
    * - ``scan_out``
      - out
-     - 2 x WAYS + 2
+     - 18
      -  
 
 Both streams follow AXI4-Stream. A transfer happens at a rising edge where
 ``tvalid`` and ``tready`` are both high. Once ``m_axis_tvalid`` is high, the
 beat stays unchanged until it is taken.
+
+Port timing
+-----------
+
+Every input but ``clk`` may reach its pin with a transition of up to 200 ps,
+and the block's timing model carries that figure as ``max_transition`` on
+those pins. The same 200 ps holds at every input of ``kemi_way``. Inputs and
+outputs are timed from the mean clock arrival at the block's registers, not
+from the ``clk`` pin. The budgets of each port and the clock's insertion
+delay are in the integration notes (Port budgets, Clock).
 
 Flow records
 ------------
@@ -422,8 +432,8 @@ Reset
 ``rst_n`` is synchronous and must stay low for at least 2 cycles. Reset stops
 everything at once: records in the table, in flight and in the output buffer
 are lost, ``m_axis_tvalid`` falls, and every register returns to its reset
-value. After reset the ways write empty records to every slot, which takes
-the 140 cycles of initialisation, and ``STATUS.INIT_DONE`` then rises.
+value. After reset the ways write empty records to every slot, which ends
+within the 140 cycles of initialisation, and ``STATUS.INIT_DONE`` then rises.
 
 Reset can fall in the middle of a packet, so after reset the block discards
 beats up to and including the first beat with ``tlast``. That packet is counted
@@ -457,6 +467,16 @@ Requests that meet
      - the older in bits 255:0
    * - reset and any request
      - reset wins; nothing in flight survives
+
+Scan
+----
+
+``scan_en`` must be 0 in functional mode. While it is 1, every scan flop
+takes the inverted output of the flop before it at each rising edge of
+``clk``, and the clock gates stay open. Chain ``n`` runs from ``scan_in[n]``
+to ``scan_out[n]``, and a chain with an odd number of flops returns its data
+inverted. Shift runs at up to 100 MHz (10 ns). The
+chain lengths are in the integration notes (Scan).
 
 Ports of ``kemi_way``
 ---------------------

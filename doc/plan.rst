@@ -227,8 +227,8 @@ Clocking and test
 
 There is one clock. Wide registers are gated by clock gates behind the
 ``kemi_clock_gate`` wrapper, whose test enable is ``scan_en``. Full scan uses
-muxed scan flops, two chains in each way and two in the spine. Modes are
-``func`` (941 ps) and ``shift`` (10 ns, ``scan_en`` high).
+muxed scan flops, two chains in each way and two in the spine, 18 in all.
+Modes are ``func`` (941 ps) and ``shift`` (10 ns, ``scan_en`` high).
 
 Size and way count
 ------------------
@@ -280,8 +280,14 @@ and hold buffers. This outline is fixed at RTL freeze. The spine's later
 synthesis with ABC's area script has 6,027.4 um2 of cells after the scan
 swap, so the same column is 56.5% full.
 
-Pins. The packet pins (``s_axis_*``) sit in the middle third of the north
-edge and the export pins (``m_axis_*``) in the middle third of the south edge.
+Outline. The top's die is 702.054 x 141.210 um (99,137.1 um2) and the way's
+67.716 x 136.620 um (9,251.4 um2). Both limits files carry these areas as a
+goal on ``die_area_um2`` (at most 99,137.1 and 9,251.4 um2), so a level whose
+die grows fails its sign-off.
+
+Pins. The packet pins (``s_axis_*``) sit on the north edge and the export
+pins (``m_axis_*``) on the south edge, both over the spine and so inside the
+middle third.
 ``clk`` sits at the middle of the north edge, with ``rst_n`` and
 ``s_axis_tready`` beside it.
 
@@ -301,16 +307,10 @@ north edge, where the way's own clock pin sits. With the taps at the middle of
 each way's width, the branch points fall in the spine and the channels: the
 root in the spine, the first level in the channels between W1 and W2 and
 between W5 and W6, and the second level in the channels between W0 and W1, W2
-and W3, W4 and W5, and W6 and W7. The spine's own tree hangs from the trunk and
-is balanced to the mean arrival at the ways' registers. Each way builds its
-own tree from its clock pin.
-
-The script (``flow/kemi_fre/htree.tcl``) finds the taps by query, places
-BUFx24, BUFx16f and BUFx12f buffers at the branch points, fixed in the top row,
-and keeps the trunk and tap wires on M6 and M7. The tree builder then builds
-only the spine's nets, and chains of small buffers balance each gated branch
-of the spine to the mean arrival at the ways' registers. Hold repair may use
-the kit's hold delay cells, because most hold endpoints are scan inputs fed
+and W3, W4 and W5, and W6 and W7. The spine's own tree is fed from the
+trunk's west arm and is balanced to the mean arrival at the ways' registers.
+Each way builds its own tree from its clock pin. Hold repair may use the
+kit's hold delay cells, because most hold endpoints are scan inputs fed
 straight from the previous flop of a chain.
 
 Neighbouring ways share only part of the tree, and W3 and W4 share only the
@@ -318,6 +318,78 @@ root, so hold is closed on every path between neighbours and between the ways
 and the spine, with flat timing across both levels. The targets are tap
 arrivals within 20 ps of each other, insertion delay of at most 595 ps and
 skew at the flops of at most 100 ps.
+
+H-tree script
+~~~~~~~~~~~~~
+
+``flow/kemi_fre/htree.tcl`` builds the tree on the placed top, and the
+balance part of ``flow/kemi_fre/cts.tcl`` then fits the spine to it.
+
+Taps. The script finds the eight ``kemi_way`` instances by query, takes each
+one's ``clk`` pin as a tap and orders the taps west to east. Each branch point
+is the midpoint of the two taps or branch points below it, so both arms of a
+branch have the same length. That gives four second-level points between the
+taps of W0 and W1, W2 and W3, W4 and W5, and W6 and W7, two first-level points
+between those, and the root between the two first-level points. The script
+stops with an error if a point falls on a way or within 1 um of its halo.
+
+Buffers. Each branch buffer is placed in the top row of its channel or of the
+spine, centred on its branch point next to the ways' clock pins, and is
+marked FIRM, so the legalizer moves other cells around it. The root is a
+BUFx24, the first level BUFx16f and the second level BUFx12f, sized for arms
+of 191, 78 and 39 um that end at way clock pins of 2 to 3 fF. Each arm of the
+root is repeated once, by a BUFx16f in the row below the second-level buffer
+of the inner channel (W2 and W3 on the west, W4 and W5 on the east). Without
+it the root drove 2 x 191 um of M6 and the spine's feed, the arms ended at
+256 and 405 ps of slew at SS, and the two halves of the tree arrived 55 ps
+apart on the extracted layout. M2 and M4 are blocked between the ways'
+north edges and the die edge, so the tap wires cross the ways on M6 and drop
+onto the ways' M5 clock pins.
+
+Spine feed. The spine is fed by ``clk_spine_feed_buf``, a BUFx12f hung on the
+west arm next to the arm's buffer at the W2 and W3 branch point. It drives
+``clk_spine_buf`` in the spine below the root, which drives the spine's
+registers and clock gates. A BUFx12f with no load, ``clk_east_load``, sits at
+the same place on the east arm, so both arms carry the same load. Part of the
+spine's clock now runs through the same wires and buffers as the ways'. In
+every run up to tr8b the spine was fed from the root. Its clock was then
+mostly cell delay, which scales between corners more than the ways' partly
+wire clock, so a spine balanced at SS came early at FF. In tr8b's clock report the mean
+arrival at the spine's registers was 488.9 ps against the ways' 505.3 ps at
+SS, and 284.3 ps against 319.4 ps at FF. A feed at the ways' pair level would
+make the spine late even without balance buffers, because its tree is deeper
+than a way's. At the tree, with placement estimates, the west-arm feed and
+the balance below took the spine from 8.0 ps late at SS and 35.3 ps early at
+FF against the ways (root feed, 150 ps budget) to 15.4 ps late and 11.8 ps
+early (runs tcA and tcB in the run list).
+
+Spine tree. The spine's ungated registers move behind a buffer of their
+own, ``clk_ungated_buf``, in the row below ``clk_spine_buf``, so that their
+branch can be delayed like the branch of a clock gate. The tree builder then builds only
+the spine's nets (``clk_spine``, ``clk_ungated`` and each clock gate's
+output) from BUFx4 to BUFx12f cells, and leaves the H-tree as built.
+
+Balance. The target at each corner is the mean arrival at the ways'
+registers: the mean tap arrival plus the middle of the way's latency span,
+which the way's Liberty views give as minimum and maximum clock tree path
+arcs. A common chain of BUFx2 cells goes ahead of the spine's feed, at the
+input of ``clk_spine_buf``, one stage at a time while the latest branch still
+gains from another stage, and its stages are placed in the rows below
+``clk_spine_buf``. Then each gated branch, and the ungated one, gets a chain
+of its own at its root, in up to three rounds. A BUFx2 stage adds about 17 ps at SS and
+10 ps at FF, so no chain matches both corners. A branch gets the stage count,
+from 0 to 30, that leaves the smaller of its two mismatches at SS and FF
+against the ways' registers' mean arrival. After the balance every cell of
+the tree is fixed and kept from the repairs, so that hold buffers cannot push
+it aside.
+
+Late port registers. A port budget counts from the mean arrival at the late
+corner, and the capturing register's clock is read early, so a path from a
+port loses the derates on the whole insertion delay. A spine register that
+misses setup, and whose outputs have 20 ps to spare, gets up to three BUFx2
+on its clock pin. The sign-off holds the registers on port paths within 5% of
+the period (47 ps) of the spine's mean arrival, so the added delay stops
+12 ps inside that window.
 
 Port budgets
 ------------
@@ -341,12 +413,12 @@ setup uncertainty, 913 ps remain for a path that crosses a way's boundary.
      - 700 ps
      - 213 ps
      - outputs come from registers; the spine's input register is far away
-   * - ``exp_in_*``, ``cfg_in_*`` (in)
+   * - ``exp_in_*``, ``cfg_in_*``, ``scan_in`` (in)
      - 250 ps
      - 663 ps
      - the sender's output register and a channel of at most 12 um; the way
        crosses its own width to its output register
-   * - ``exp_out_*``, ``cfg_out_*`` (out)
+   * - ``exp_out_*``, ``cfg_out_*``, ``scan_out`` (out)
      - 660 ps
      - 253 ps
      - the receiver's input path; 250 + 660 fits in 913
@@ -365,6 +437,50 @@ shift mode.
 The register file's Liberty view is typical only (0.7 V, 25 C, clock to read
 data 218 ps, setup 50 ps), so it carries a 10% derate, and every figure on a
 macro path is an estimate.
+
+Boundary transition budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The way's views give its input setup and hold as single values, so the top
+sees the transition at a way pin only where the views limit it. Both levels
+therefore share a budget of 200 ps of transition at every way input, and
+the whole top is held to the same figure.
+
+The way can take it. A spine input arrives 700 ps after the mean clock
+arrival, and at SS the capturing flop is clocked about 40 ps earlier than
+that mean and loses 28 ps of uncertainty and 18 ps of setup, so about 155 ps
+remain inside the way for the port buffer, any delay cells and the wire. The
+port buffer is a BUFx2. In the kit's LVT table at SS and 2.9 fF, it takes
+23 ps (rising) and 26 ps (falling) behind a 20 ps edge and 43 and 52 ps
+behind a 200 ps edge, so the budget costs about 20 to 27 ps of the 155 ps.
+Hold wants the opposite corner, a sharp edge at FF, and delay cells do that
+work. They go behind the port buffer, since in front of it they see the slow
+edge: with a 150 ps input, an HB4xp67 between the pin and the buffer took
+122 ps at SS, and the path lost all of its setup.
+
+The top can deliver it. A way is 67.716 um wide and a channel 10.812 um, so
+channels are 78.5 um apart and a net from the spine into W7 crosses about
+300 um. With a repeater in each channel, a BUFx4 drives about 78.5 um of M6
+at about 0.2 fF/um plus a way pin of 1 to 2 fF, about 20 fF in all. The same
+table gives a rising output transition of 75 ps at 23 fF, so each stage ends
+well inside the budget, and a stage may even skip a channel.
+
+The budget was first set at 150 ps. Read against 150 ps, the extracted top of
+tr8b, built without any limit, had 8,951 pins over it, 998 of them on way
+pins with up to 1,088 ps; against 200 ps it had 1,632, of which 838 on way
+pins. With 150 ps the top's placement put in 5,042 repair buffers, 3,808 of
+them in the spine, against 2,403 in tr7, and global route then overflowed
+1,787 times (M2 609, M6 334, M7 625). At 200 ps placement put in 3,969 and
+global route had no overflow, so 200 ps is the budget.
+
+Each level holds its side. The way's SDC gives every input a BUFx4 driving
+cell, as sign-off asks, with a 200 ps transition at that cell's input for
+setup and a sharp one for hold. The way's views are written with
+``set_input_transition -max 200 -min 10`` and carry ``max_transition`` of
+200 ps on every input but ``clk`` and the supplies. The top's SDC holds every
+net to 200 ps with ``set_max_transition``, so its repairs place repeaters in
+the channels and the spine, and sign-off's slew check reads the way pins
+against the views.
 
 Protocol models
 ---------------
@@ -434,3 +550,96 @@ gives a sweep only occupied or empty, the ways that a sweep does not name
 return nothing useful, and with at most one tick a cycle and a timeout of at
 least one, a record written by the operation one ahead is never aged out.
 
+Verification
+------------
+
+The self-checking testbench ``tb/kemi_fre_tb.sv`` drives vectors that
+``model/gen_cases.py`` writes from the reference model into ``tests/cases``,
+and checks every export record and both handshakes against them. Its runs
+are listed in ``tb/bench.json`` and named by their plusargs (``test=reset``).
+The sign-off runs them on the RTL, and in its gatesim check on the
+synthesized and final netlists from three random starts and from all ones.
+``make check-four-state`` runs a second, short testbench
+(``tb/four_state_tb.sv``) in Icarus from an all-X start.
+
+Reset tests
+~~~~~~~~~~~
+
+The block has one clock and one reset, ``rst_n``, which is synchronous and
+must be low for at least 2 cycles (interface, Reset). Every reset in the
+generated runs comes from ``Case.reset`` in the generator, which writes a
+reset of 2 cycles unless it is given another length, and closes the expected
+records of the operations before it. The testbench holds ``rst_n`` low for
+that many rising edges and already offers the next beat during the reset
+(``present_next_beat``). ``rst_n`` is also low at the first rising edge, half
+a period after time 0, so the first reset of a run has one edge more than the
+generator writes. At the release the testbench drops the expected records
+that have not arrived (``release_reset``), since the reset may cut them. Its
+checks in ``sample`` then hold at every reset: ``s_axis_tready`` and
+``m_axis_tvalid`` are low while ``rst_n`` is low, ``s_axis_tready`` is low in
+cycles 1 to 140 after the release and high in cycle 141, ``m_axis_tvalid``
+stays low during the initialisation, and no record arrives that the model
+does not expect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Run
+     - How it is covered
+   * - A reset alone, with its outcome
+     - ``test=reset``
+     - Six resets. After four of them ``after_reset_checks`` reads back the
+       global registers, ``PKT_DROPPED`` among them, and after the first also
+       the hash words written before it. The status records must hold the
+       model's values after reset.
+   * - A reset in mid-traffic
+     - ``test=reset``, ``test=protocol``
+     - ``test=reset`` resets after 160 mixed operations with the host ready
+       60% of the time, inside a packet whose later beats look like headers
+       (``reset_packet``), while the decoder holds 13 commands, and with the
+       output buffer full and the host stalled. ``test=protocol`` resets
+       while replaces of every way are in flight.
+   * - An access in the first cycle after the reset ends
+     - ``test=reset``, ``test=protocol``
+     - A beat with no gap follows every reset but one (the reset with the
+       full buffer, which is followed by a second reset during the
+       initialisation). It is offered from the release on, must be refused in
+       cycles 1 to 140 and accepted in cycle 141, the first cycle that the
+       interface allows. ``m_axis_tready`` is high from the first or second
+       cycle after each reset, while ``m_axis_tvalid`` must stay low.
+   * - Resets at the minimum length, alone
+     - every run
+     - Every reset after the first is 2 cycles. The first ``boot`` of
+       ``test=reset`` writes a reset of 1 cycle, which the edge after time 0
+       makes exactly 2 edges long (a trace shows ``rst_n`` low at the edges
+       at 0.471 ns and 1.413 ns and high from the third). The first reset of
+       every other run has 3 edges.
+   * - Resets at the minimum length, together
+     - none
+     - Not applicable. ``rst_n`` is the only reset input, and the spine's and
+       the ways' reset registers follow it.
+   * - From a random start state
+     - gatesim of ``test=reset``, ``make check-four-state``
+     - gatesim runs every run from three random starts and from all ones, so
+       in ``test=reset`` every record and handshake check follows a reset of
+       exactly 2 edges from a random start. The four-state run holds
+       ``rst_n`` low for exactly 2 edges from an all-X start, and fails if a
+       control output or ``scan_out`` is unknown in any cycle after the
+       release, or if no flow and status records come out. The mid-traffic
+       resets start from states reached by seeded random traffic.
+   * - In each cycle of a transfer between clocks
+     - ``test=protocol`` (nearest case)
+     - Not applicable, since there is one clock domain. The nearest case is a
+       way read through the pipeline and the export chain, whose status
+       record is on ``m_axis`` 18 cycles after the frame's beat is accepted.
+       For ways 0 and 7, the outermost way of each chain, a reset starts in
+       each of the cycles 1 to 18 after the accept, the last one in the cycle
+       in which the record is on the port and ``m_axis_tvalid`` must be low.
+       Ways 1 to 6 are reset in cycles 1 to 8.
+
+The gatesim check has not been run since the first reset of ``test=reset``
+was shortened to 2 edges. Its last result (22 of 22 passed in tr8b) had a
+3-edge first reset. On the RTL, ``test=reset`` passed in a trial build with
+Verilator's random initial values (``--x-initial unique``, four seeds) and
+with all ones.
