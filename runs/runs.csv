@@ -33,3 +33,8 @@ tr8,kemi_fre,5_4_eco,n/a,n/a,2.0,0,0,7337,routed ECO on tr7 with 2 ps of hold ma
 tr8s,kemi_fre,signoff,n/a,n/a,-0.2,0,n/a,n/a,sign-off of tr8: electrical passes; one port path 0.2 ps short of hold at FF
 tr8b,kemi_fre,5_4_eco,9.3,0,4.0,0,0,7342,routed ECO on tr7 with 4 ps of hold margin: 121 delay cells and 6 buffers sized up; route clean; flat timing -33.6 ps setup into W7
 tr8bs,kemi_fre,signoff,21.9,n/a,-0.21,0,0,7366,SIGNOFF OPEN; 27 passed; hold -0.21 ps on one port path whose hold cell the threshold ECO made SLVT; ir open as a tool row
+tcA,kemi_fre,4_cts,-10.3,-12.5,1.9,n/a,n/a,n/a,150 ps transition limit; spine fed from the root; spine against the ways +8.0 ps SS and -35.3 ps FF; skew at flops 79.1/74.9 ps; hold buffers 7.27%; 5042 placement repair buffers (3808 in the spine)
+tcB,kemi_fre,4_cts,-7.3,-7.3,2.0,n/a,n/a,n/a,as tcA with the spine fed from the west arm and balanced for both corners; spine +15.4 ps SS and -11.8 ps FF; skew 76.7/52.1 ps; hold buffers 6.87%
+gB,kemi_fre,5_1_grt,n/a,n/a,n/a,1787,n/a,n/a,global route of tcB (150 ps limit): M2 609 M3 122 M4 18 M5 79 M6 334 M7 625 overflows in 23 min; first repair on global-route parasitics stalled (incremental reroute for each repeater)
+tcC,kemi_fre,5_1_grt,-28.5,n/a,-7.4,0,n/a,n/a,200 ps limit with tcB's tree; 3969 placement repair buffers; first global route without overflow; hold buffers at the tree 6.84%; stopped after the first repair for the release run
+wx1,kemi_way,signoff,9.6,n/a,0.5,0,n/a,n/a,way closed with set_input_transition 150/10 instead of a driving cell: sdc fails (no driving cell on 426 inputs) and slew fails (scan_en net left unbuffered, 3892 pins); 16 threshold swaps with none refused for hold

@@ -55,3 +55,38 @@ The way's own drop (0.22%, w6) adds to the top's. Together they stay under
 the top's 2.5%. The check does not model the way's internal grid, and its
 current split along the pins is uniform, where the real one follows the
 placement of the way's cells.
+
+Resistances
+-----------
+
+Our check and the sign-off's IR run use the same resistances, so the two
+readings differ only in where the ways' current enters. The sign-off's run
+sets each layer's resistance in ohms a square and each cut's in ohms
+(``ir/VDD.tcl`` of its run). Our check takes the platform's ohms a micron at
+each layer's minimum width, which gives the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Sign-off (ohm/sq or ohm)
+     - ``make check-ir``
+   * - M1 to M5
+     - 1.268, 0.832, 0.654, 0.487, 0.463
+     - the same (platform per-micron value times minimum width)
+   * - M6, M7
+     - 0.38, 0.401
+     - the same
+   * - M8, M9
+     - 0.401, 0.401
+     - 0.401 (M7's sheet resistance; the platform gives none)
+   * - V1 to V3, V4 and V5, V6 and V7, V8
+     - 17.2, 11.8, 8.2, 6.3
+     - the same
+   * - V9
+     - 6.3
+     - 6.3 (V8's; the platform gives none)
+
+The drops add by rail across the two levels. The way's own sign-off and our
+check of the top each give one figure a rail, and the README's table holds
+their sum against the 3% of the specification.
