@@ -18,7 +18,7 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 
 # Slew and capacitance, setup, then hold with the margin used after the tree
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -verbose
 hold_repair $hold_margin
 detailed_placement

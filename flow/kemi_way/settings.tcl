@@ -19,6 +19,11 @@ set place_density 0.65
 set bank_side_density 45
 
 # Clock tree and repair (ps)
+# The extracted way of rel1 had 57 pins up to 378 ps on high-fanout nets of
+# placement buffers, over the kit's 320 ps, which global-route parasitics
+# had put under it. The repairs on global-route parasitics aim 20% below
+# the limits, as at the top.
+set slew_margin 20
 set hold_margin 10
 set eco_setup_margin 5
 set eco_swap_hold_margin 4

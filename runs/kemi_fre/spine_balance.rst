@@ -29,9 +29,9 @@ Two changes, both in the tree stage:
 
 * The spine is fed from the west arm of the root, by a BUFx12f beside the
   arm's buffer at the W2/W3 branch point, with an unloaded BUFx12f at the
-  same place on the east arm for equal load. About 75 ps of the spine's clock
-  at SS now runs through the same arm and wire as the ways', and the common
-  chain fell from 8 to 3 stages. A feed at the ways' own pair level was
+  same place on the east arm for equal load. Part of the spine's clock now
+  runs through the same arm and wire as the ways', in place of five BUFx2
+  of the common chain (8 stages in tcA, 3 in tcB, about 85 ps at SS). A feed at the ways' own pair level was
   ruled out: the spine's tree below its feed takes about 330 ps at SS against
   a way's 270 ps, so that feed would make the spine about 90 ps late before
   any balance.
