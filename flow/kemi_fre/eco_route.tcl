@@ -47,8 +47,9 @@ utl::info FLW 130 "[llength $endpoints] endpoints short of $eco_hold_margin ps o
 # Slew
 # A key net that crosses two ways from a buffer in a channel can end over
 # the limit on the extracted layout (tr7: place5546/Y at 363 ps against the
-# kit's 320). Every buffer with a pin over 90% of the SDC's limit becomes a
-# BUFx6f, and any other cell with such a pin is reported.
+# kit's 320). The driver of every net with a pin over 90% of the SDC's
+# limit becomes a BUFx6f where it is a smaller buffer, and any other
+# driver is reported.
 set_max_transition [expr {0.9 * 200}] [current_design]
 file mkdir build/kemi_fre/reports
 set report build/kemi_fre/reports/5_4_eco_slew.rpt
@@ -56,16 +57,26 @@ report_check_types -max_slew -violators > $report
 set stream [open $report]
 set text [read $stream]
 close $stream
-set drivers {}
+set drivers [dict create]
 foreach {line name} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $text] {
-  set inst [get_cells -of_objects [get_pins $name]]
-  if {[get_full_name $inst] ni $drivers} {
-    lappend drivers [get_full_name $inst]
+  # The cell to size is the one that drives the net, which for a load pin
+  # or an output port is not the pin's own cell
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [get_nets -of_objects $pin]
+  } else {
+    set net [get_nets -of_objects [get_ports $name]]
   }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  dict set drivers [get_full_name $inst] $inst
 }
-utl::info FLW 134 "[llength $drivers] cells with a pin over 90% of the slew limit"
+utl::info FLW 134 "[dict size $drivers] drivers of nets with a pin over 90% of the slew limit"
 
-if {[llength $endpoints] || [llength $drivers]} {
+if {[llength $endpoints] || [dict size $drivers]} {
   source flow/kemi_fre/route_layers.tcl
   global_route -start_incremental
 
@@ -75,9 +86,8 @@ if {[llength $endpoints] || [llength $drivers]} {
   }
   set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
 
-  foreach name $drivers {
-    set inst [get_cells $name]
-    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(S?L)$} [get_property $inst ref_name] -> flavour]} {
+  dict for {name inst} $drivers {
+    if {![regexp {^BUFx[2-5]f?_ASAP7_75t_(S?L)$} [get_property $inst ref_name] -> flavour]} {
       utl::warn FLW 135 "$name ([get_property $inst ref_name]) has a pin over 90% of the slew limit and is left"
       continue
     }
