@@ -65,13 +65,20 @@ foreach {line name} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VI
   if {[llength $pin]} {
     set net [get_nets -of_objects $pin]
   } else {
-    set net [get_nets -of_objects [get_ports $name]]
+    set port_net [[[ord::get_db_block] findBTerm $name] getNet]
+    set net [get_nets [$port_net getName]]
   }
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set driver {}
+  foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    # The net's own port is listed as a pin too
+    if {[string first / [get_full_name $candidate]] >= 0} {
+      lappend driver $candidate
+    }
+  }
   if {[llength $driver] != 1} {
     continue
   }
-  set inst [get_cells -of_objects $driver]
+  set inst [get_cells -of_objects [lindex $driver 0]]
   dict set drivers [get_full_name $inst] $inst
 }
 utl::info FLW 134 "[dict size $drivers] drivers of nets with a pin over 90% of the slew limit"
