@@ -1,27 +1,27 @@
 name,figure,value
 kemi_fre,bench_packets_per_cycle,1
-kemi_fre,cell_area_um2,7366.18
+kemi_fre,cell_area_um2,7573.26
 kemi_fre,core_area_um2,95512.8
 kemi_fre,die_area_um2,99137
 kemi_fre,excepted_endpoints,0
 kemi_fre,exceptions,2
-kemi_fre,hold_slack_ns,-0.000209
+kemi_fre,hold_slack_ns,0.003392
 kemi_fre,period_ns,0.941
-kemi_fre,power_mw,669.229
-kemi_fre,setup_slack_ns,0.021902
+kemi_fre,power_mw,669.704
+kemi_fre,setup_slack_ns,0.017373
 kemi_fre,synth_cells,36274
 kemi_fre,timed_endpoints,45638
-kemi_fre,wire_length_um,485582
+kemi_fre,wire_length_um,493485
 kemi_way,bench_packets_per_cycle,1
-kemi_way,cell_area_um2,2960.31
+kemi_way,cell_area_um2,2952.97
 kemi_way,core_area_um2,8814.66
 kemi_way,die_area_um2,9251.36
 kemi_way,excepted_endpoints,0
 kemi_way,exceptions,1
-kemi_way,hold_slack_ns,0.00586
+kemi_way,hold_slack_ns,0.004692
 kemi_way,period_ns,0.941
-kemi_way,power_mw,82.0377
-kemi_way,setup_slack_ns,0.003909
+kemi_way,power_mw,81.9215
+kemi_way,setup_slack_ns,0.022126
 kemi_way,synth_cells,15959
 kemi_way,timed_endpoints,17436
-kemi_way,wire_length_um,202031
+kemi_way,wire_length_um,211374

@@ -74,5 +74,27 @@ the port buffers.
 Result
 ------
 
-See the release run's record (rel1) for flat timing into W0 and W7 after the
-change.
+Flat timing of the release run (rel1), against tr8b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Way
+     - setup_in, tr8b
+     - setup_in, rel1
+     - hold_in, rel1
+   * - W0
+     - -21.3 ps
+     - +50.5 ps
+     - +218.8 ps
+   * - W7
+     - -33.6 ps
+     - +21.6 ps
+     - +206.4 ps
+
+The worst slew at sign-off is 193.5 ps at SS against the 200 ps limit, way
+pins included (``g_way[1].u_way/key_data[76]`` at 168.6 ps at TT). Every
+path across a way's pins meets timing in both modes at SS and FF. The flat
+check still fails on one port path inside the spine (-1.4 ps), whose port
+budget it counts from a different mean arrival than sign-off does (record
+rel1).

@@ -63,4 +63,39 @@ At the tree, on placement estimates, with the same placement (150 ps limit):
 Result
 ------
 
-See the release run's record (rel1) for the figures on the extracted layout.
+On the extracted layout of the release run, read flat with both levels'
+netlists (``make check-clock``)::
+
+                      SS       FF
+  mean, ways       495.1    313.5
+  mean, spine      466.0    286.5
+  skew at flops     93.5     62.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Spine minus ways, SS
+     - Spine minus ways, FF
+     - Change from SS to FF
+     - Top hold buffers
+   * - tr7 (tr8b for the hold buffers)
+     - -16.4 ps
+     - -35.1 ps
+     - 18.7 ps
+     - 9.23%
+   * - rel1
+     - -29.1 ps
+     - -27.0 ps
+     - 2.1 ps
+     - 8.04%
+
+The spine now tracks the ways across corners, but it sits about 28 ps early
+at both. The tree aims at the taps plus the middle of the latency span that
+the way's views give (475.9 ps at SS in rel1, on placement estimates). The
+ways' registers arrived at 495.1 ps, 19 ps later than that aim, and the
+spine's at 466.0 ps, 10 ps short of it. The aim should come from the mean
+latency of the way's registers rather than the middle of its span, which the
+views do not carry; that is not done. The neighbor hold between the spine
+and W3 and W4 is 24.3 and 24.2 ps at FF (tr7: 14.3 and 22.4 ps). Skew at the
+flops rose to 93.5 ps at SS, under the limit of 100 ps.

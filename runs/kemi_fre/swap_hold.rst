@@ -35,5 +35,10 @@ swapped and none was refused::
 Result
 ------
 
-See the release run's record (rel1) for the swaps and refusals at both levels
-and the hold figures at sign-off.
+In the release run (rel1) the way's ECO swapped 17 cells in two rounds and
+refused none, and the top's swapped 24 and refused one::
+
+  [INFO FLW-0096] round 1: 3 paths short of the margin, 24 cells swapped, 1 refused for hold
+
+The top's sign-off read hold at +3.4 ps at FF (func and shift) and the way's
+at +4.7 ps, with no miss at either level.
