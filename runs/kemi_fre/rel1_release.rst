@@ -18,7 +18,23 @@ the way was not rebuilt.
 Summary
 -------
 
-@@SUMMARY@@
+The two passes' tables are in ``runs/kemi_fre/rel1_summary.txt``. Of the
+second pass::
+
+  step         verdict              time
+  top_flow     PASS              0:18:30
+  top_signoff  SIGNOFF FAIL      0:28:20
+  scan         PASS              0:02:01
+  four_state   PASS              0:00:03
+  flat_timing  FAIL              0:03:04
+  clock        PASS              0:04:02
+  ir           PASS              0:01:43
+  targets      PASS              0:00:09
+  views        PASS              0:07:18
+
+The first pass gave ``way_flow`` PASS (30 min 46 s), ``way_signoff`` SIGNOFF
+FAIL (6 min 5 s) and ``way_views`` PASS (40 s), and the top's flow took
+1 h 4 min up to its stop.
 
 Way
 ---
@@ -149,7 +165,9 @@ Own checks
    * - ``targets``
      - pass, 12 checks (hold buffers 4.90% way, 8.04% top; SLVT 4.24%)
    * - ``views``
-     - @@VIEWS@@
+     - pass; ``make check-views`` within 5 ps or 2% at both levels and corners
+       (worst clock to output -4.96 ps on ``scan_out[6]`` at FF, setup and
+       hold within 0.01 ps)
 
 Not run or not checked
 ----------------------

@@ -32,7 +32,8 @@ timing, where tr8b missed by 33.6 ps.
 
 Figures at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV derates and
 28 ps of setup uncertainty, from the release run rel1 (`make clean` and
-`make signoff` on a clean checkout of commit 6589645) unless a row names
+`make signoff` on a clean checkout of commit 6589645, with the top redone
+from its routed ECO at e433163 after a script mend) unless a row names
 another run. Sign-off figures come from `signoff run` on the extracted
 layout, the others from our own checks on the same data. Run names refer to
 `runs/runs.csv` and the records under `runs/`.
@@ -63,10 +64,11 @@ layout, the others from our own checks on the same data. Run names refer to
 
 ## Release 1.0
 
-Release 1.0 is commit 6589645 with the run rel1 (record
-`runs/kemi_fre/rel1_release.rst`). It is not signed off: the way's sign-off failed on
-slew, so the top's `levels` check fails too, and the top's `ir` stays open
-as a tool row. `signoff run --release` gave @@RELEASE_VERDICTS@@.
+Release 1.0 is commit 6589645 with the run rel1, whose top was redone from
+its routed ECO stage at e433163 (record `runs/kemi_fre/rel1_release.rst`).
+It is not signed off: the way's sign-off failed on slew, so the top's
+`levels` check fails too, and the top's `ir` stays open as a tool row. A
+clean run at one commit with the way's fix is still to be made. `signoff run --release` gave @@RELEASE_VERDICTS@@.
 The hand-off items are built by `make signoff` (step `views`) or on their
 own by `make views`, into `build/views/`:
 
@@ -137,10 +139,10 @@ way flow is not run a second time.
 | `clock` | `make check-clock`, tap arrivals, insertion, skew and neighbor hold of the final top at SS and FF | 4 min 2 s |
 | `ir` | `make check-ir`, the top's static drop with each way's current spread along its supply pins | 1 min 43 s |
 | `targets` | `make check-targets`, utilization, channels, SLVT share and hold buffers | 9 s |
-| `views` | `make views check-views`, the hand-off views and the comparison of each model with its netlist | @@VIEWSTIME@@ |
+| `views` | `make views check-views`, the hand-off views and the comparison of each model with its netlist | 7 min 18 s |
 
-rel1 ran for about 2 h 50 min in all (record `runs/kemi_fre/rel1_release.rst`,
-summary `runs/kemi_fre/rel1_summary.txt`).
+rel1 ran for about 2 h 50 min of steps in all, in two passes (record
+`runs/kemi_fre/rel1_release.rst`, summary `runs/kemi_fre/rel1_summary.txt`).
 
 Each step leaves its log and a one-line result in `build/signoff_summary/`,
 and the run ends with a table of step, verdict and time, which is also kept
