@@ -13,24 +13,25 @@ Kemi-FRE interface document, and the figures below are derived in the
 Kemi-FRE plan.
 
 Figures from layout runs are kept in this one table so that they can be
-replaced after each release run. tr8b is the routed ECO of the first whole
-sign-off run (tr7), and its sign-off ended SIGNOFF OPEN.
+replaced after each release run. rel1 is the release run of 1.0, and its
+sign-off ended SIGNOFF FAIL on the way's slew (see the README).
 
 =========================================================  ==========================================  =====
 Figure                                                     Value                                       Run
 =========================================================  ==========================================  =====
-Spread of the eight tap arrivals                           12.4 ps at SS, 11.1 ps at FF                tr8b
-Insertion delay, ``clk`` pin to the latest register        546.5 ps at SS, 355.2 ps at FF              tr8b
-Mean clock arrival at the ways' registers                  505.3 ps at SS, 319.4 ps at FF              tr8b
-Mean clock arrival at the spine's registers                488.9 ps at SS, 284.3 ps at FF              tr8b
-Skew at the registers                                      83.9 ps at SS, 87.6 ps at FF                tr8b
-Mean arrival that the port budgets count from (sign-off)   453.7 ps at SS, 265.4 ps at FF              tr7
-Power, sustained workload at TT                            669.2 mW, 656.0 mW of it in the eight ways  tr8b
-Static IR drop of the top (``make check-ir``)              1.36% on VDD, 1.15% on VSS                  tr8b
-Static IR drop of a way (sign-off)                         0.22%                                       w6
+Spread of the eight tap arrivals                           5.9 ps at SS, 4.9 ps at FF                  rel1
+Insertion delay, ``clk`` pin to the latest register        522.5 ps at SS, 331.9 ps at FF              rel1
+Mean clock arrival at the ways' registers                  495.1 ps at SS, 313.5 ps at FF              rel1
+Mean clock arrival at the spine's registers                466.0 ps at SS, 286.5 ps at FF              rel1
+Skew at the registers                                      93.5 ps at SS, 62.0 ps at FF                rel1
+Mean arrival that the port budgets count from (sign-off)   433.1 ps at SS, 267.8 ps at FF              rel1
+Power, sustained workload at TT                            669.7 mW, 656.0 mW of it in the eight ways  rel1
+Static IR drop of the top (``make check-ir``)              1.36% on VDD, 1.16% on VSS                  rel1
+Static IR drop of a way (sign-off)                         0.18% on VDD, 0.16% on VSS                  rel1
 =========================================================  ==========================================  =====
 
-The ways' power is the 82.0 mW of each way's own sign-off run (w6).
+The ways' power is the 82.0 mW a way that the top's sign-off configuration
+gives each instance, from the way's own sign-off run (81.9 mW in rel1).
 
 Outline
 -------
