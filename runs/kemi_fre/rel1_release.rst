@@ -175,4 +175,6 @@ Not run or not checked
 - The way was not rebuilt with the slew margin of 5417ec7 in this run, so
   the release still carries the way that failed ``electrical``.
 - The top's flow from ``5_4_eco`` on ran at e433163, not at 6589645.
-- ``signoff run --release`` ran beside the sign-off steps, on the same data.
+- ``signoff run --release`` ran beside the sign-off steps, on the same data:
+  SIGNOFF FAIL for the way (``electrical``, 28 passed) and for the top
+  (``levels`` and ``ir``, 28 passed), as in ``rel1_signoff_excerpt.txt``.

@@ -68,7 +68,9 @@ Release 1.0 is commit 6589645 with the run rel1, whose top was redone from
 its routed ECO stage at e433163 (record `runs/kemi_fre/rel1_release.rst`).
 It is not signed off: the way's sign-off failed on slew, so the top's
 `levels` check fails too, and the top's `ir` stays open as a tool row. A
-clean run at one commit with the way's fix is still to be made. `signoff run --release` gave @@RELEASE_VERDICTS@@.
+clean run at one commit with the way's fix is still to be made. `signoff run --release` gave SIGNOFF FAIL at both levels: the way on
+`electrical` (28 passed), the top on `levels` and on `ir`, where no pending
+row stands in a release (28 passed).
 The hand-off items are built by `make signoff` (step `views`) or on their
 own by `make views`, into `build/views/`:
 
