@@ -131,6 +131,9 @@ def main():
         failures += failed
         print(f"{mode:<6} {corner:<6} {setup:>8} {hold:>8} {crossing_setup:>12} {crossing_hold:>11}  "
               f"{'FAIL' if failed else 'PASS'}")
+    for mode, corner, status, figures, notes, log in results:
+        for note in notes:
+            print(f"{mode} {corner}: {note}")
     print(f"\nReports in {options.out}")
     if failures:
         print(f"FLAT TIMING FAIL: {failures} of {len(results)} sessions")

@@ -120,6 +120,53 @@ if {$top_spef eq "none" || $way_spef eq "none"} {
   }
 }
 
+# Port budgets
+# The SDC counts port budgets from the mean clock arrival at the registers
+# (the sign-off's sdc.tcl, which the SDC sources). The top's sign-off reads
+# each way as a macro, so its mean covers the top's own registers only. Read
+# flat, the ways' registers would join the mean and move every port budget
+# (rel1: 487.4 ps against 433.1 ps at SS). Each time that file is sourced,
+# its register list is narrowed to the registers outside the ways.
+set way_prefixes {}
+foreach way $ways {
+  lappend way_prefixes "[get_full_name $way]/"
+}
+proc outside_ways {pin} {
+  set name [sta::get_full_name $pin]
+  foreach prefix $::way_prefixes {
+    if {[string first $prefix $name] == 0} {
+      return 0
+    }
+  }
+  return 1
+}
+proc narrow_register_list {} {
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {[::outside_ways $pin]} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+rename ::source ::flat_source
+proc ::source {args} {
+  set result [uplevel 1 [list ::flat_source {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl"} {
+    if {[info commands ::clock_arrival::latencies] eq ""} {
+      puts "FLAT FAIL: [lindex $args end] defines no ::clock_arrival::latencies"
+      exit 1
+    }
+    narrow_register_list
+  }
+  return $result
+}
+
 # Constraints
 set ::env(SIGNOFF_MODE) $mode
 if {$clock eq "propagated"} {
@@ -134,6 +181,21 @@ if {$extra_sdc ne "none"} {
 }
 if {$clock eq "propagated"} {
   set_propagated_clock [all_clocks]
+  # The reference that the port budgets count from
+  if {[info commands ::clock_arrival::all_latencies] eq ""} {
+    puts "FLAT FAIL: the SDC did not source sdc.tcl, so the port budgets' reference is unknown"
+    exit 1
+  }
+  lassign [::clock_arrival::measure clk] name pins means
+  set everything [dict get [::clock_arrival::all_latencies] clk]
+  if {![dict size $means]} {
+    puts "FLAT FAIL: no mean clock arrival at the top's registers"
+    exit 1
+  }
+  puts [format "FLAT NOTE: port budgets count from the mean arrival %.1f ps over %d top registers (%.1f ps over all %d)" \
+    [expr {[lindex [dict values $means] 0] * 1e12}] [dict size $pins] \
+    [expr {[tcl::mathop::+ {*}[lmap corners [dict values $everything] {lindex [dict values $corners] 0}]] / [dict size $everything] * 1e12}] \
+    [dict size $everything]]
 }
 
 # Whole design
