@@ -633,10 +633,9 @@ does not expect.
      - Not applicable, since there is one clock domain. The nearest case is a
        way read through the pipeline and the export chain, whose status
        record is on ``m_axis`` 18 cycles after the frame's beat is accepted.
-       For ways 0 and 7, the outermost way of each chain, a reset starts in
-       each of the cycles 1 to 18 after the accept, the last one in the cycle
-       in which the record is on the port and ``m_axis_tvalid`` must be low.
-       Ways 1 to 6 are reset in cycles 1 to 8.
+       For each of the eight ways a reset starts in each of the cycles 1 to
+       18 after the accept, the last one in the cycle in which the record is
+       on the port and ``m_axis_tvalid`` must be low.
 
 The gatesim check has not been run since the first reset of ``test=reset``
 was shortened to 2 edges. Its last result (22 of 22 passed in tr8b) had a

@@ -1403,11 +1403,10 @@ def run_protocol():
     boot(case, enable=0)
 
     # Reset in each cycle of a way read's flight. The status record is on
-    # m_axis 18 cycles after the frame is accepted, and ways 0 and 7, which
-    # end the two chains, get a reset in every one of those cycles.
+    # m_axis 18 cycles after the frame is accepted, and every way gets a
+    # reset in each of those cycles.
     for way in range(WAYS):
-        delays = 18 if way in (0, WAYS - 1) else 8
-        for delay in range(delays):
+        for delay in range(18):
             case.frame([read(way, WAY_ID)])
             case.idle(delay)
             boot(case, enable=0)

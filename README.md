@@ -210,10 +210,6 @@ runs some of the steps, for example `make signoff SIGNOFF_STEPS="scan targets"`.
   after an ageing eviction. The two left are an inverted clock at a hash
   clock gate of way 3 and `wrapped[op_way]` stuck at 0 in the sweep's age
   test, which needs the stamp to wrap.
-- The reset runs cover resets in every cycle of a way read's flight for W0
-  and W7 only, and ways 1 to 6 up to the eighth cycle. Gatesim of the
-  shortened first reset of `test=reset` runs in the release run's sign-off;
-  coverage and mutants were not rerun for the new stimulus before it.
 - The way's east pin column is its densest spot (85 to 100% in 5 um bins
   behind the pins). It routed clean, but a pin pitch of three tracks would
   leave more room.
