@@ -1,4 +1,5 @@
-# kemi_fre cell ECO on the routed top: delay cells for hold, stronger drivers for slew
+# kemi_fre cell ECO on the routed top: clock delay for late port registers,
+# delay cells for hold, stronger drivers for slew
 
 source flow/common/setup.tcl
 source flow/kemi_fre/settings.tcl
@@ -19,6 +20,78 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Late port registers
+# The tree delays the clock of a spine register that misses setup on
+# placement estimates (cts.tcl, Late port registers). Routing can leave
+# another one short: in rel2, u_selector.ready missed by 41 ps on the
+# extracted layout behind s_axis_tdata[102], a path of 15 cells that were
+# all SLVT already, while its outputs had 311 ps to spare. The same rule
+# runs here on the extracted parasitics: up to three BUFx2 stages (17 ps
+# each at SS) on the register's clock pin, as far as its outputs have room
+# and the register stays within the port skew limit of the mean.
+proc clock_arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set arrival ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq $corner} {
+      set arrival [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  return $arrival
+}
+set stage_delay 17.0
+set port_skew_limit [expr {0.05 * 941 - 12}]
+sta::worst_slack_cmd max
+set spine_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set arrival [clock_arrival $pin slow]
+  if {$master ne "kemi_way" && ![string match ICG* $master] && $arrival ne ""} {
+    lappend spine_arrivals $arrival
+  }
+}
+set spine_mean [expr {[tcl::mathop::+ {*}$spine_arrivals] / [llength $spine_arrivals]}]
+set late_registers {}
+foreach data_pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"] {
+  set slack [get_property $data_pin slack_max]
+  if {$slack >= 0 || [get_property [get_cells -of_objects $data_pin] ref_name] eq "kemi_way"} {
+    continue
+  }
+  set register [get_cells -of_objects $data_pin]
+  set clock_pin [get_pins -of_objects $register -filter "is_clock"]
+  set output_slack [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $register -filter "direction == output"] \
+    {get_property $pin slack_max}]]
+  set arrival [clock_arrival $clock_pin slow]
+  if {$arrival eq ""} {
+    continue
+  }
+  set room [expr {min($output_slack - 20, $spine_mean + $port_skew_limit - $arrival)}]
+  set stages [expr {min(3, int(ceil(-$slack / $stage_delay)), int(floor($room / $stage_delay)))}]
+  if {$stages > 0} {
+    lappend late_registers $clock_pin $stages
+    utl::info FLW 136 [format "%s misses setup by %.1f ps, clock at %.1f ps (spine mean %.1f): %d stages" \
+      [get_full_name $register] [expr {-$slack}] $arrival $spine_mean $stages]
+  } else {
+    utl::warn FLW 137 [format "%s misses setup by %.1f ps and has no room for clock delay" [get_full_name $register] [expr {-$slack}]]
+  }
+}
+
+if {[llength $late_registers]} {
+  source flow/kemi_fre/route_layers.tcl
+  global_route -start_incremental
+  set incremental 1
+  foreach {clock_pin stages} $late_registers {
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pin -buffer_name clk_eco -net_name clk_eco_net
+    }
+  }
+  # The new clock nets are short and go unannotated; the hold figures
+  # below read them without wire.
 }
 
 # Hold
@@ -83,9 +156,11 @@ foreach {line name} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VI
 }
 utl::info FLW 134 "[dict size $drivers] drivers of nets with a pin over 90% of the slew limit"
 
-if {[llength $endpoints] || [dict size $drivers]} {
-  source flow/kemi_fre/route_layers.tcl
-  global_route -start_incremental
+if {[llength $late_registers] || [llength $endpoints] || [dict size $drivers]} {
+  if {![info exists incremental]} {
+    source flow/kemi_fre/route_layers.tcl
+    global_route -start_incremental
+  }
 
   unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
   foreach pin $endpoints {
@@ -100,7 +175,28 @@ if {[llength $endpoints] || [dict size $drivers]} {
     }
     replace_cell $inst [lindex [get_lib_cells */BUFx6f_ASAP7_75t_$flavour] 0]
   }
-  detailed_placement -max_displacement {20 4}
+  # Only new and resized cells move: a cell that moves under the wires of
+  # nets that are not routed again can lose its pins' access points
+  # (rel2: DRT-1231 on a flop's SE pin). Should the new cells find no room
+  # that way, every cell may move.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set placed [expr {![catch {detailed_placement -max_displacement {20 4}} message]}]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 138 "[llength $held] unchanged cells held in place"
+  if {!$placed} {
+    utl::warn FLW 139 "new cells found no room beside held cells ($message); every cell may move"
+    detailed_placement -max_displacement {20 4}
+  }
 
   # Every net of a new, resized or moved cell is routed again, since its
   # old wires end away from the pins or on a pin that changed.
@@ -125,7 +221,36 @@ if {[llength $endpoints] || [dict size $drivers]} {
   utl::info FLW 132 "[llength $nets] nets routed again"
   global_route -end_incremental
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  detailed_route -output_drc build/kemi_fre/reports/5_4_eco_drc.rpt -verbose 1
+  # A pin that has lost its access point stops the router (DRT-1231). The
+  # wires of every net on that pin's cell are then removed too and the route
+  # runs again, at most three times.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc build/kemi_fre/reports/5_4_eco_drc.rpt -verbose 1} message]} {
+      break
+    }
+    if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      error $message
+    }
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error $message
+    }
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    utl::warn FLW 140 "attempt $attempt: $pin_name has no access point; $cleared nets of [$inst getName] routed again"
+    global_route -start_incremental
+    global_route -end_incremental
+  }
   set markers [detailed_route_num_drvs]
   if {$markers > 0} {
     write_db build/kemi_fre/5_4_eco_markers.odb
