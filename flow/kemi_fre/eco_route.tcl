@@ -213,12 +213,62 @@ if {[llength $late_registers] || [llength $endpoints] || [dict size $drivers]} {
       }
     }
   }
+  # A cell beside a new or moved one can lose the access point that its
+  # routed pins use, and the router then stops (DRT-1231, rel2: the SE pin
+  # of a flop beside new cells, in both passes). The nets of every cell
+  # that touches a changed cell's outline, widened by 1 um across and one
+  # row up and down, are routed again too.
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set changed_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed_cells $inst
+    }
+  }
+  set listed [dict create]
+  foreach net $nets {
+    dict set listed $net 1
+  }
+  set neighbours 0
+  foreach inst $changed_cells {
+    set box [$inst getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set xlo [expr {[$box xMin] - [$block getDbUnitsPerMicron]}]
+    set xhi [expr {[$box xMax] + [$block getDbUnitsPerMicron]}]
+    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      foreach entry [dict get $rows $y] {
+        lassign $entry left right other
+        if {$right < $xlo || $left > $xhi} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $listed $net]} {
+            dict set listed $net 1
+            lappend nets $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 132 "[llength $nets] nets routed again"
+  utl::info FLW 132 "[llength $nets] nets routed again, $neighbours of them only for cells beside changed ones"
   global_route -end_incremental
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   # A pin that has lost its access point stops the router (DRT-1231). The
@@ -228,7 +278,17 @@ if {[llength $late_registers] || [llength $endpoints] || [dict size $drivers]} {
     if {![catch {detailed_route -output_drc build/kemi_fre/reports/5_4_eco_drc.rpt -verbose 1} message]} {
       break
     }
-    if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    # The router's message names the pin in the log, not in the error
+    set log build/kemi_fre/logs/5_4_eco.log
+    set pin_name ""
+    if {[file exists $log]} {
+      set stream [open $log]
+      foreach {all name} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] {
+        set pin_name $name
+      }
+      close $stream
+    }
+    if {$attempt > 3 || $pin_name eq ""} {
       error $message
     }
     set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
