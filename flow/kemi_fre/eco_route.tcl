@@ -120,10 +120,15 @@ utl::info FLW 130 "[llength $endpoints] endpoints short of $eco_hold_margin ps o
 # Slew
 # A key net that crosses two ways from a buffer in a channel can end over
 # the limit on the extracted layout (tr7: place5546/Y at 363 ps against the
-# kit's 320). The driver of every net with a pin over 90% of the SDC's
-# limit becomes a BUFx6f where it is a smaller buffer, and any other
-# driver is reported.
-set_max_transition [expr {0.9 * 200}] [current_design]
+# kit's 320). Every net with a pin over 85% of the SDC's limit is mended
+# before routing: where its driver is a smaller buffer and the pin stays
+# under 95% of the limit, the driver becomes a BUFx6f; otherwise a BUFx6f
+# goes halfway between the driver and the pins over, and drives those pins.
+# In rel2 the route moved such nets by up to 90 ps: a key net into W0
+# whose driver had been sized ended at 283 ps, wire buffers (BUFx10) and
+# delay cells at the port buffers at 211 to 274 ps.
+set slew_limit 200
+set_max_transition [expr {0.85 * $slew_limit}] [current_design]
 file mkdir build/kemi_fre/reports
 set report build/kemi_fre/reports/5_4_eco_slew.rpt
 report_check_types -max_slew -violators > $report
@@ -131,8 +136,11 @@ set stream [open $report]
 set text [read $stream]
 close $stream
 set drivers [dict create]
-foreach {line name} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $text] {
-  # The cell to size is the one that drives the net, which for a load pin
+set far_loads [dict create]
+set worst_slew [dict create]
+set driver_pins [dict create]
+foreach {line name slew} [regexp -all -line -inline {^(\S+)\s+\S+\s+(\S+)\s+-\S+\s+\(VIOLATED\)} $text] {
+  # The cell to mend is the one that drives the net, which for a load pin
   # or an output port is not the pin's own cell
   set pin [get_pins -quiet $name]
   if {[llength $pin]} {
@@ -151,10 +159,33 @@ foreach {line name} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VI
   if {[llength $driver] != 1} {
     continue
   }
-  set inst [get_cells -of_objects [lindex $driver 0]]
-  dict set drivers [get_full_name $inst] $inst
+  set driver [lindex $driver 0]
+  set inst [get_cells -of_objects $driver]
+  set key [get_full_name $inst]
+  dict set drivers $key $inst
+  dict set driver_pins $key $driver
+  if {![dict exists $worst_slew $key] || $slew > [dict get $worst_slew $key]} {
+    dict set worst_slew $key $slew
+  }
+  # The pins that the repeater drives: the loads over the limit, or every
+  # load where the driver's own pin is over
+  if {![llength $pin]} {
+    dict lappend far_loads $key
+  } elseif {[get_property $pin direction] eq "output"} {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      dict lappend far_loads $key $load
+    }
+  } else {
+    dict lappend far_loads $key $pin
+  }
 }
-utl::info FLW 134 "[dict size $drivers] drivers of nets with a pin over 90% of the slew limit"
+utl::info FLW 134 "[dict size $drivers] drivers of nets with a pin over 85% of the slew limit"
+
+proc pin_center {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
 
 if {[llength $late_registers] || [llength $endpoints] || [dict size $drivers]} {
   if {![info exists incremental]} {
@@ -162,19 +193,48 @@ if {[llength $late_registers] || [llength $endpoints] || [dict size $drivers]} {
     global_route -start_incremental
   }
 
+
+  # Repeaters first, while every pin still has its place; then the sizing
+  set repeaters 0
+  set sized 0
+  dict for {name inst} $drivers {
+    set small [regexp {^BUFx[2-5]f?_ASAP7_75t_(S?L)$} [get_property $inst ref_name] -> flavour]
+    if {$small && [dict get $worst_slew $name] < 0.95 * $slew_limit} {
+      continue
+    }
+    set loads [lsort -unique [dict get $far_loads $name]]
+    if {![llength $loads]} {
+      utl::warn FLW 135 "$name ([get_property $inst ref_name]) drives an output port over 85% of the slew limit and is left"
+      continue
+    }
+    lassign [pin_center [dict get $driver_pins $name]] driver_x driver_y
+    set load_x 0.0
+    set load_y 0.0
+    foreach load $loads {
+      lassign [pin_center $load] x y
+      set load_x [expr {$load_x + $x / [llength $loads]}]
+      set load_y [expr {$load_y + $y / [llength $loads]}]
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
+      -location [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]] \
+      -buffer_name eco_slew -net_name eco_slew_net
+    incr repeaters
+  }
+  dict for {name inst} $drivers {
+    set small [regexp {^BUFx[2-5]f?_ASAP7_75t_(S?L)$} [get_property $inst ref_name] -> flavour]
+    if {$small && [dict get $worst_slew $name] < 0.95 * $slew_limit} {
+      replace_cell $inst [lindex [get_lib_cells */BUFx6f_ASAP7_75t_$flavour] 0]
+      incr sized
+    }
+  }
+  utl::info FLW 141 "$repeaters repeaters placed, $sized drivers sized to BUFx6f"
+
+  # Delay cells on the hold endpoints, behind any repeater above
   unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
   foreach pin $endpoints {
     insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
   }
   set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
-
-  dict for {name inst} $drivers {
-    if {![regexp {^BUFx[2-5]f?_ASAP7_75t_(S?L)$} [get_property $inst ref_name] -> flavour]} {
-      utl::warn FLW 135 "$name ([get_property $inst ref_name]) has a pin over 90% of the slew limit and is left"
-      continue
-    }
-    replace_cell $inst [lindex [get_lib_cells */BUFx6f_ASAP7_75t_$flavour] 0]
-  }
   # Only new and resized cells move: a cell that moves under the wires of
   # nets that are not routed again can lose its pins' access points
   # (rel2: DRT-1231 on a flop's SE pin). Should the new cells find no room
