@@ -159,9 +159,10 @@ foreach {line name slew} [regexp -all -line -inline {^(\S+)\s+\S+\s+(\S+)\s+-\S+
   if {[llength $driver] != 1} {
     continue
   }
+  # Keyed by the driver's pin, since a way drives many nets
   set driver [lindex $driver 0]
   set inst [get_cells -of_objects $driver]
-  set key [get_full_name $inst]
+  set key [get_full_name $driver]
   dict set drivers $key $inst
   dict set driver_pins $key $driver
   if {![dict exists $worst_slew $key] || $slew > [dict get $worst_slew $key]} {
@@ -179,7 +180,7 @@ foreach {line name slew} [regexp -all -line -inline {^(\S+)\s+\S+\s+(\S+)\s+-\S+
     dict lappend far_loads $key $pin
   }
 }
-utl::info FLW 134 "[dict size $drivers] drivers of nets with a pin over 85% of the slew limit"
+utl::info FLW 134 "[dict size $drivers] nets with a pin over 85% of the slew limit"
 
 proc pin_center {pin} {
   set box [[sta::sta_to_db_pin $pin] getBBox]
@@ -204,7 +205,7 @@ if {[llength $late_registers] || [llength $endpoints] || [dict size $drivers]} {
     }
     set loads [lsort -unique [dict get $far_loads $name]]
     if {![llength $loads]} {
-      utl::warn FLW 135 "$name ([get_property $inst ref_name]) drives an output port over 85% of the slew limit and is left"
+      # An output port: only its driver can be sized, below
       continue
     }
     lassign [pin_center [dict get $driver_pins $name]] driver_x driver_y
@@ -220,10 +221,17 @@ if {[llength $late_registers] || [llength $endpoints] || [dict size $drivers]} {
       -buffer_name eco_slew -net_name eco_slew_net
     incr repeaters
   }
+  set sized_cells [dict create]
   dict for {name inst} $drivers {
     set small [regexp {^BUFx[2-5]f?_ASAP7_75t_(S?L)$} [get_property $inst ref_name] -> flavour]
-    if {$small && [dict get $worst_slew $name] < 0.95 * $slew_limit} {
+    set port_net [expr {![llength [dict get $far_loads $name]]}]
+    if {!$small && $port_net} {
+      utl::warn FLW 135 "$name ([get_property $inst ref_name]) drives an output port over 85% of the slew limit and is left"
+    }
+    if {$small && ([dict get $worst_slew $name] < 0.95 * $slew_limit || $port_net)
+        && ![dict exists $sized_cells [get_full_name $inst]]} {
       replace_cell $inst [lindex [get_lib_cells */BUFx6f_ASAP7_75t_$flavour] 0]
+      dict set sized_cells [get_full_name $inst] 1
       incr sized
     }
   }
