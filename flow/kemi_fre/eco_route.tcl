@@ -196,6 +196,14 @@ if {[llength $late_registers] || [llength $endpoints] || [dict size $drivers]} {
 
 
   # Repeaters first, while every pin still has its place; then the sizing
+  set way_boxes {}
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend way_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    }
+  }
   set repeaters 0
   set sized 0
   dict for {name inst} $drivers {
@@ -216,8 +224,17 @@ if {[llength $late_registers] || [llength $endpoints] || [dict size $drivers]} {
       set load_x [expr {$load_x + $x / [llength $loads]}]
       set load_y [expr {$load_y + $y / [llength $loads]}]
     }
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
-      -location [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]] \
+    # Halfway, but never over a way: there it goes to the way's nearer
+    # side, 1 um into the channel
+    set x [expr {($driver_x + $load_x) / 2}]
+    set y [expr {($driver_y + $load_y) / 2}]
+    foreach box $way_boxes {
+      lassign $box left bottom right top
+      if {$x > $left - 1 && $x < $right + 1 && $y > $bottom && $y < $top} {
+        set x [expr {$x - $left < $right - $x ? $left - 1 : $right + 1}]
+      }
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
       -buffer_name eco_slew -net_name eco_slew_net
     incr repeaters
   }
@@ -257,6 +274,10 @@ if {[llength $late_registers] || [llength $endpoints] || [dict size $drivers]} {
     }
   }
   set placed [expr {![catch {detailed_placement -max_displacement {20 4}} message]}]
+  if {!$placed} {
+    utl::warn FLW 142 "new cells found no room within 20 um beside held cells ($message); trying within 60 um"
+    set placed [expr {![catch {detailed_placement -max_displacement {60 12}} message]}]
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
