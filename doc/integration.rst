@@ -234,8 +234,12 @@ Note the following when using them:
 
 - The register file ``fakeregfile_128x64`` has a typical-only Liberty view
   (0.7 V, 25 C), which the views of every corner use for all 64 macros. Every
-  figure on a path through it is an estimate, with a 10% derate in place of
-  the corners' 5%.
+  figure on a path through it is an estimate; sign-off times those paths
+  with a 10% derate in place of the corners' 5%. No path from a way's input
+  or to a way's output passes a register file (timed on the routed way of
+  rel1), so no arc of either timing model rests on it. ``write_timing_model``
+  reads no derate: with a late derate of 1.5 on every cell the way's SS model
+  came out the same byte for byte.
 - The kit has no layout for the register file, so both GDS files hold it as
   an empty cell of that name.
 - Each Liberty file is written in its own session for one corner. The timing

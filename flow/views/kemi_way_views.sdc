@@ -6,10 +6,11 @@ create_clock -name clk -period 941 [get_ports clk]
 # would fold a driving cell into every arc, and the top's own SDC supplies
 # the rest when it times the way as a cell.
 
-# The register file has a typical view only and needs 10% derate, while the
-# top derates the whole way by 5%. The model takes the remainder here.
-set_timing_derate -early 0.947 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.048 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# No derate here: write_timing_model reads none. On rel1's way at SS, the
+# model came out byte for byte the same with the register file's derate,
+# without it, and with a late derate of 1.5 on every cell. The register file
+# (typical view only) lies on no path from a way input or to a way output,
+# so it enters no arc of the model; the top derates the way's arcs by 5%.
 
 # Boundary transition budget
 # Setup is read at the largest transition that the top may deliver and

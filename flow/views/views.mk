@@ -129,7 +129,9 @@ Kemi-FRE hand-off views: caveats
 The register file (fakeregfile_128x64) has a single, typical Liberty view
 in the kit, and the SS, TT and FF views of both levels use it for all 64
 register files. Every path through a register file rests on that view, so
-its figures in the kemi_way and kemi_fre models are estimates.
+its figures are estimates. No path from a way's input or to a way's output
+passes a register file (timed on the routed way of rel1), so no arc of the
+kemi_way or kemi_fre model rests on it.
 
 The kit has one set of extraction rules, so the SS, TT and FF parasitics
 of each level are the same extraction.
