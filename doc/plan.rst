@@ -389,7 +389,11 @@ port loses the derates on the whole insertion delay. A spine register that
 misses setup, and whose outputs have 20 ps to spare, gets up to three BUFx2
 on its clock pin. The sign-off holds the registers on port paths within 5% of
 the period (47 ps) of the spine's mean arrival, so the added delay stops
-12 ps inside that window.
+12 ps inside that window. The tree applies the rule on placement estimates;
+the routed ECO (``flow/kemi_fre/eco_route.tcl``) applies it again on the
+extracted layout, before its hold cells, since routing can leave a register
+short that met setup at placement (rel2: ``u_selector.ready``, 41 ps short
+behind ``s_axis_tdata[102]``, got three stages).
 
 Port budgets
 ------------
@@ -637,8 +641,8 @@ does not expect.
        18 after the accept, the last one in the cycle in which the record is
        on the port and ``m_axis_tvalid`` must be low.
 
-The gatesim check has not been run since the first reset of ``test=reset``
-was shortened to 2 edges. Its last result (22 of 22 passed in tr8b) had a
-3-edge first reset. On the RTL, ``test=reset`` passed in a trial build with
+The gatesim check ran the shortened first reset of ``test=reset`` (2 edges)
+and the resets of every way's read flight in the way's sign-off of rel2
+(22 of 22 passed). On the RTL, ``test=reset`` passed in a trial build with
 Verilator's random initial values (``--x-initial unique``, four seeds) and
 with all ones.
