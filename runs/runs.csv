@@ -37,8 +37,12 @@ tcA,kemi_fre,4_cts,-10.3,-12.5,1.9,n/a,n/a,n/a,150 ps transition limit; spine fe
 tcB,kemi_fre,4_cts,-7.3,-7.3,2.0,n/a,n/a,n/a,as tcA with the spine fed from the west arm and balanced for both corners; spine +15.4 ps SS and -11.8 ps FF; skew 76.7/52.1 ps; hold buffers 6.87%
 gB,kemi_fre,5_1_grt,n/a,n/a,n/a,1787,n/a,n/a,global route of tcB (150 ps limit): M2 609 M3 122 M4 18 M5 79 M6 334 M7 625 overflows in 23 min; first repair on global-route parasitics stalled (incremental reroute for each repeater)
 tcC,kemi_fre,5_1_grt,-28.5,n/a,-7.4,0,n/a,n/a,200 ps limit with tcB's tree; 3969 placement repair buffers; first global route without overflow; hold buffers at the tree 6.84%; stopped after the first repair for the release run
-wx1,kemi_way,signoff,9.6,n/a,0.5,0,n/a,n/a,way closed with set_input_transition 150/10 instead of a driving cell: sdc fails (no driving cell on 426 inputs) and slew fails (scan_en net left unbuffered, 3892 pins); 16 threshold swaps with none refused for hold
-rel1w,kemi_way,signoff,22.1,n/a,4.7,0,0,2953,release run rel1 (commit 6589645, clean make signoff): SIGNOFF FAIL 27 passed; electrical: 57 pins up to 377.5 ps over the kit's 320 ps on placement buffers' high-fanout nets; IR 0.182% VDD and 0.162% VSS; 81.9 mW; ECO 17 swaps none refused for hold; --release: FAIL (electrical)
+wx1,kemi_way,signoff,9.6,n/a,0.5,0,n/a,n/a,"way closed with set_input_transition 150/10 instead of a driving cell: sdc fails (no driving cell on 426 inputs) and slew fails (scan_en net left unbuffered, 3892 pins); 16 threshold swaps with none refused for hold"
+rel1w,kemi_way,signoff,22.1,n/a,4.7,0,0,2953,"release run rel1 (commit 6589645, clean make signoff): SIGNOFF FAIL 27 passed; electrical: 57 pins up to 377.5 ps over the kit's 320 ps on placement buffers' high-fanout nets; IR 0.182% VDD and 0.162% VSS; 81.9 mW; ECO 17 swaps none refused for hold; --release: FAIL (electrical)"
 wx2,kemi_way,signoff,12.3,n/a,5.0,0,0,2962,clean way flow at 5417ec7 (repairs 20% below the slew and capacitance limits): electrical and slack pass; only record fails (wire length 2.1187e+05 against the recorded 2.0203e+05); IR 0.183%; 81.9 mW
 rel1r,kemi_fre,6_final,6.2,0,3.4,0,0,7550,release run: 200 ps limit; west-arm spine feed; 24 threshold swaps with 1 refused for hold; routed ECO 381 delay cells and 11 buffers sized (after the ECO script's mend at e433163); hold buffers 8.06%
-rel1s,kemi_fre,signoff,17.4,n/a,3.4,0,0,7573,SIGNOFF FAIL 27 passed: levels fails on the way's run; ir open (tool row; 6.92%); slew 193.5 ps of 200; drc and lvs pass; 669.7 mW; own checks: flat timing -1.4 ps on one spine port path (ways' pins pass), clock, scan, ir 1.36%/1.16%, targets pass
+rel1s,kemi_fre,signoff,17.4,n/a,3.4,0,0,7573,"SIGNOFF FAIL 27 passed: levels fails on the way's run; ir open (tool row; 6.92%); slew 193.5 ps of 200; drc and lvs pass; 669.7 mW; own checks: flat timing -1.4 ps on one spine port path (ways' pins pass), clock, scan, ir 1.36%/1.16%, targets pass"
+rel2w,kemi_way,signoff,12.3,n/a,5.0,0,0,2962,"release run rel2 (commit 3a3e6c8, make clean and make signoff): SIGNOFF PASS 28 passed; --release PASS 29 passed; worst slew 300.9 ps of 320; IR 0.183% VDD and 0.162% VSS; 81.9 mW; ECO 12 swaps 1 refused for hold"
+rel2r,kemi_fre,6_final,5.7,0,2.5,0,0,7649,rel2 third pass (3501615; top redone from 5_4_eco): flow session; clock delay on 2 late port registers (4 BUFx2); 263 delay cells; 32 drivers sized; 6862 nets routed again with 0 violations; hold buffers 8.73%
+rel2s,kemi_fre,signoff,15.5,n/a,2.5,0,n/a,7649,rel2 third pass: sign-off slack electrical clocks power only: electrical FAIL 9 pins up to 283.3 ps over 200 ps; mean arrival 501.8 ps; skew 68.0 ps; port skew 36.9 ps; 670.0 mW; drc lvs ir not run
+rel2p5,kemi_fre,5_4_eco,n/a,n/a,n/a,0,1105,n/a,rel2 fifth pass (f33818f): 41 repeaters and 17 sized drivers; 7102 nets routed again; DRT-1231 on another pin then retried in the same session; 1105 violations when the session ended; no layout

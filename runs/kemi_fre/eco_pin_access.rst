@@ -1,0 +1,73 @@
+Routed top ECO: pins without access point (DRT-1231)
+=====================================================
+
+Class 5 of the closure work (issue 9, item 5): found by the release run rel2.
+
+Tool's lines
+------------
+
+First pass of rel2 (commit 3a3e6c8), stage ``5_4_eco`` of the top, after
+261 delay cells and 32 sized drivers had been legalised::
+
+  [INFO FLW-0132] 770 nets routed again
+      Completing 10% with 0 violations.
+  [ERROR DRT-1231] Pin u_packer.u_fifo.g_entry\[16\].entry_q\[174\]$_DFF_P_/SE does not have access point
+  Error: eco_route.tcl, 134 DRT-1231
+
+Second pass (649b147), with every unchanged cell held LOCKED through
+``detailed_placement``::
+
+  [INFO FLW-0138] 47194 unchanged cells held in place
+  [INFO FLW-0132] 595 nets routed again
+  [ERROR DRT-1231] Pin u_packer.u_fifo.g_entry\[16\].entry_q\[174\]$_DFF_P_/SE does not have access point
+
+Cause
+-----
+
+The flop did not move in the second pass, so its pin lost its access point
+to the new cells placed beside it, while its own net kept its old wires:
+the router then has no legal way onto the pin and stops. The stage routed
+again only the nets of new, resized or moved cells. The retry that the
+second pass added could not act: the router's Tcl error carries only the
+message code, not the pin.
+
+Fix
+---
+
+``flow/kemi_fre/eco_route.tcl`` (3501615): the nets of every cell that
+touches a changed cell (its outline widened by 1 um across and one row up
+and down) lose their wires and are routed again with the changed ones.
+Unchanged cells stay LOCKED through the legaliser, as in the second pass. A
+DRT-1231 that still comes is retried up to three times, with the pin read
+from the stage's log and the wires of its cell's nets removed.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Nets routed again
+     - Result of the ECO's route
+   * - rel2, first (3a3e6c8)
+     - 770
+     - stopped, DRT-1231 at 10%
+   * - rel2, second (649b147)
+     - 595
+     - stopped, DRT-1231 at 10%
+   * - rel2, third (3501615)
+     - 6,862 (6,267 for neighbours)
+     - 0 violations after 14 min 51 s (8 threads)
+   * - rel2, fifth (f33818f, with 41 repeaters)
+     - 7,102 (6,455 for neighbours)
+     - DRT-1231 in the first iterations, on the D pin of
+       ``u_packer.u_fifo.g_entry[18].entry_q[101]``, a cell outside the
+       neighbour set; the retry removed its 3 nets' wires and routed again
+       in the same session, starting from 20,371 violations, and stood at
+       1,105 for several iterations when the session ended
+
+The retry works (a second ``detailed_route`` in the same session runs),
+but it begins again from the stopped route's state. The neighbour rule
+does not cover every pin that loses its access point; which shapes take it
+away was not found.

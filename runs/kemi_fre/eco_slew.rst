@@ -1,0 +1,66 @@
+Slew on the routed top
+======================
+
+Class 7 of the closure work (issue 9, item 5): found by the release run rel2.
+
+Tool's lines
+------------
+
+Sign-off of rel2's third pass (commit 3501615), SS, limit 200 ps::
+
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 9 pins over; worst g_way[0].u_way/key_data[14] 0.2833 ns (at most 0.2),
+             u_selector.u_decision.response_stamp[5][12]$_DFF_P_/D 0.2736 ns (at most 0.2)
+
+The nine pins and their drivers on the signed-off extraction::
+
+  g_way[0].u_way/key_data[14]                  283.3  place8154 (BUFx6f, sized by the ECO), 2 loads
+  u_selector...response_stamp[5][12]/D          273.6  wire18360 (BUFx10), 1 load
+  wire17156/A                                   230.8  wire17157 (BUFx10)
+  wire17286/A                                   219.2  wire17287 (BUFx10)
+  g_way[0].u_way/key_data[15]                   214.5  place8156 (BUFx6f, sized by the ECO)
+  wire17118/A                                   212.6  wire17119 (BUFx10)
+  input635/A                                    211.8  hold11324 (HB4xp67, in front of a port buffer)
+  hold11324/Y                                   211.3  (the same net)
+  place10158/A                                  205.5  g_way[1].u_way/rsp_stamp[7] (the way's pin)
+
+Cause
+-----
+
+The ECO before routing listed 43 nets with a pin over 90% of the limit on
+the extracted layout, and could only size BUFx2 to BUFx5 drivers to BUFx6f;
+it left the rest (11 drivers: BUFx10 wire buffers, delay cells, a way's
+pin). The nets are long, so their slew is the wire's: the key net into W0
+read 337.8 ps before the ECO and still 283.3 ps with its driver sized. In
+rel1 the same class of nets ended at 193.5 ps at most, inside the limit by
+luck rather than by margin.
+
+Fix
+---
+
+``flow/kemi_fre/eco_route.tcl`` (eba74a5, ec68880): every net with a pin
+over 85% of the limit is mended. Where the driver is a BUFx2 to BUFx5 and
+the net's worst pin stays under 95% of the limit, or the net ends at an
+output port, the driver becomes a BUFx6f as before. Otherwise a BUFx6f goes
+halfway between the driving pin and the centre of the pins over, and drives
+those pins. A dry run on rel2's ``5_3_eco`` database: 58 nets, 41 repeaters,
+17 drivers sized.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel1
+     - rel2, third pass
+     - rel2, fourth pass
+   * - Worst slew at sign-off, SS (limit 200 ps)
+     - 193.5 ps
+     - 283.3 ps, 9 pins over
+     - not reached: the route did not finish (``eco_pin_access.rst``)
+   * - Repeaters and sized drivers in the routed ECO
+     - 0 and 11
+     - 0 and 32
+     - 41 and 17; two repeaters needed the second legalisation (60 um)

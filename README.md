@@ -10,67 +10,67 @@ beat. It accepts one packet per cycle at 1.0625 GHz in ASAP7. The top level
 export packer) and eight copies of the hardened way partition `kemi_way`,
 each with 256 records in eight `fakeregfile_128x64` macros, 64 macros in all.
 
-![Routed top (rel1): eight ways, the spine between W3 and W4, pins over the spine](runs/kemi_fre_routed.png)
+![Routed top (rel2, third pass): eight ways, the spine between W3 and W4, pins over the spine](runs/kemi_fre_routed.png)
 
-**Status at release 1.0 (run rel1, commit 6589645 with its routed top ECO
-fixed at e433163): not signed off.** The top `kemi_fre` passes every check of
-its sign-off but two: `ir`, open as a tool row in `signoff/pending` (the
-command feeds each way's current into one row of nodes at the middle of its
-supply pins; our own check reads 1.36% and 1.16%), and `levels`, which fails
-because the way's own run failed. Setup is +17.4 ps and hold +3.4 ps at
-sign-off, DRC, LVS and the slew limit of 200 ps pass, and power is 669.7 mW.
-The way `kemi_way` failed its sign-off on `electrical` alone: 57 pins of
-high-fanout placement-buffer nets reached up to 377.5 ps against the kit's
-320 ps. The way's repairs now aim 20% below the limits (commit 5417ec7), and
-a clean way run with that change (wx2) passes electrical and slack, but no
-release run has used it yet. Flat timing of both levels misses setup by
-1.4 ps on one port path of the spine (its port budget counts from a later
-mean arrival than sign-off's), and every path across a way's pins meets
-timing, where tr8b missed by 33.6 ps.
+**Status at release 1.0 (run rel2): the way is signed off, the top is
+not.** `kemi_way` gave SIGNOFF PASS in rel2, a clean `make clean` and
+`make signoff` of commit 3a3e6c8, and SIGNOFF PASS under `signoff run
+--release`. The top `kemi_fre` of that run stopped in its routed ECO stage,
+and was redone from that stage after each mend of the ECO script. Its
+latest complete layout (third pass, commit 3501615) meets setup (+15.5 ps)
+and hold (+2.5 ps) at sign-off, but fails `electrical`: 9 pins on long nets
+reach up to 283.3 ps against the design's limit of 200 ps. The mend for
+them (repeaters, f33818f) is committed; its pass did not finish routing in
+this session (record `runs/kemi_fre/rel2_release.rst`). The top's `ir` stays
+open as a tool row. DRC and LVS of the top were last passed in rel1.
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV derates and
-28 ps of setup uncertainty, from the release run rel1 (`make clean` and
-`make signoff` on a clean checkout of commit 6589645, with the top redone
-from its routed ECO at e433163 after a script mend) unless a row names
-another run. Sign-off figures come from `signoff run` on the extracted
-layout, the others from our own checks on the same data. Run names refer to
-`runs/runs.csv` and the records under `runs/`.
+28 ps of setup uncertainty. Way figures come from the release run rel2
+(commit 3a3e6c8). Top figures come from rel2's third pass (commit 3501615,
+the top redone from its routed ECO stage; sign-off's `slack`, `electrical`,
+`clocks` and `power` run on its layout) where the row says rel2/3, and
+from rel1 (commit 6589645, top ECO at e433163) where the row names it. Run
+names refer to `runs/runs.csv` and the records under `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | 1 packet per cycle | 1.0000 (1536 beats in 1536 cycles, every beat evicting) | bench `test=workload` |
-| Way sign-off | SIGNOFF PASS | FAIL, 27 passed, failed electrical (57 pins up to 377.5 ps, limit 320 ps); with the fix of 5417ec7: electrical and slack pass (wx2) | rel1, wx2 |
-| Way setup, hold | >= 0 at SS and FF | +22.1 ps, +4.7 ps | rel1 |
-| Way static IR drop | 0.5% | 0.182% VDD, 0.162% VSS (1.27 mV) | rel1 |
-| Way power | (reported) | 81.9 mW at TT | rel1 |
-| Top sign-off | SIGNOFF PASS | FAIL, 27 passed, failed levels (the way's run), open ir (tool row) | rel1 |
-| Top setup, hold | >= 0 at SS and FF | +17.4 ps (SS), +3.4 ps (FF) | rel1 |
-| Top slew | 200 ps (SDC) | 193.5 ps at SS, way pins included | rel1 |
+| Way sign-off | SIGNOFF PASS | PASS, 28 passed; `--release` PASS, 29 passed | rel2 |
+| Way setup, hold | >= 0 at SS and FF | +12.3 ps, +5.0 ps | rel2 |
+| Way slew | 320 ps (kit) | 300.9 ps at SS (rel1: 377.5 ps) | rel2 |
+| Way static IR drop | 0.5% | 0.183% VDD, 0.162% VSS (1.28 mV) | rel2 |
+| Way power | (reported) | 81.9 mW at TT | rel2 |
+| Top sign-off | SIGNOFF PASS | not reached: pass 3 fails electrical; pass 5 did not finish routing | rel2 |
+| Top setup, hold | >= 0 at SS and FF | +15.5 ps (SS), +2.5 ps (FF) | rel2/3 |
+| Top slew | 200 ps (SDC) | 283.3 ps at SS, 9 pins over (rel1: 193.5 ps) | rel2/3 |
+| Top clock | tree built, port registers near the mean | passes; mean arrival 501.8 ps at SS, skew 68.0 ps, port skew 36.9 ps | rel2/3 |
+| Top DRC, LVS | clean | pass | rel1 |
 | Top static IR drop | 2.5% | sign-off 6.92% VDD, 6.09% VSS (tool row); own check 1.36% VDD, 1.16% VSS (`make check-ir`) | rel1 |
-| Static IR drop, both levels | 3% a rail | VDD 0.18% + 1.36% = 1.54%, VSS 0.16% + 1.16% = 1.32% (way sign-off plus our check of the top) | rel1 |
-| Top power | (reported) | 669.7 mW at TT, 656.0 mW of it in the eight ways | rel1 |
-| Flat timing, both levels' netlists | >= 0 | setup -1.4 ps (func, SS, port path `s_axis_tdata[142]` to `u_parser.config_frame`), hold +3.4 ps (FF); into the ways setup >= 21.6 ps (W7), hold >= 24.2 ps | rel1 |
+| Static IR drop, both levels | 3% a rail | VDD 0.18% + 1.36% = 1.54%, VSS 0.16% + 1.16% = 1.32% (way sign-off plus our check of the top) | rel2 (way), rel1 (top) |
+| Top power | (reported) | 670.0 mW at TT, 656.0 mW of it in the eight ways | rel2/3 |
+| Flat timing, both levels' netlists | >= 0 | setup +20.0 ps (func, SS), hold +3.4 ps (FF); into the ways setup >= 42.9 ps, hold >= 24.2 ps (check of 2d4e0f0 on rel1's data) | rel1 |
 | Utilization per way at floorplan | 54% | 53.96% (67.716 x 136.620 um die) | rel1 |
 | Channels between ways | at most 12 um | 10.812 um | rel1 |
 | Strip outline | 5:1, die 99,137.1 um2 | 702.054 x 141.210 um (4.97:1, 99,137 um2) | rel1 |
 | SLVT share of cells | at most 32% | 4.24% over both levels (top 2,918 of 48,751 cells, each way 719 of 19,467) | rel1 |
-| Hold buffers | under 10% of cell area | way 4.90%, top 8.04% (tr8b: 9.23%), both levels 5.66% | rel1 |
+| Hold buffers | under 10% of cell area | way 4.90%, top 8.04%, both levels 5.66% (rel1); top 8.73% in the flow's final report of rel2/3 | rel1, rel2/3 |
 | H-tree tap arrivals | within 20 ps | 5.9 ps at SS, 4.9 ps at FF (both levels flat, extracted) | rel1 |
 | Clock insertion, skew at flops | 595 ps, 100 ps | 522.5 ps at SS; 93.5 ps at SS, 62.0 ps at FF | rel1 |
 | Spine against the ways' mean arrival | (tracked) | spine 29.1 ps early at SS and 27.0 ps at FF (tr7: 16.4 and 35.1 ps) | rel1 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels | rel1 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels (way: 100% lines and branches, mutants 96.7%, control 90%) | rel2 |
 
 ## Release 1.0
 
-Release 1.0 is commit 6589645 with the run rel1, whose top was redone from
-its routed ECO stage at e433163 (record `runs/kemi_fre/rel1_release.rst`).
-It is not signed off: the way's sign-off failed on slew, so the top's
-`levels` check fails too, and the top's `ir` stays open as a tool row. A
-clean run at one commit with the way's fix is still to be made. `signoff run --release` gave SIGNOFF FAIL at both levels: the way on
-`electrical` (28 passed), the top on `levels` and on `ir`, where no pending
-row stands in a release (28 passed).
+Release 1.0 is the run rel2: commit 3a3e6c8 from `make clean`, with the
+top redone from its routed ECO stage at 649b147, 3501615, ec68880 and
+f33818f, each of which changes only `flow/kemi_fre/eco_route.tcl` (record
+`runs/kemi_fre/rel2_release.rst`, tables in
+`runs/kemi_fre/rel2_summary.txt`). It is not signed off: the way is, the top
+is not (see the status above). rel1 (commit 6589645, record
+`runs/kemi_fre/rel1_release.rst`) is the last run whose hand-off views were
+built and checked, and the last whose top passed DRC and LVS.
 The hand-off items are built by `make signoff` (step `views`) or on their
 own by `make views`, into `build/views/`:
 
@@ -145,6 +145,9 @@ way flow is not run a second time.
 
 rel1 ran for about 2 h 50 min of steps in all, in two passes (record
 `runs/kemi_fre/rel1_release.rst`, summary `runs/kemi_fre/rel1_summary.txt`).
+In rel2 the way's flow took 42 min 42 s and its sign-off 6 min 7 s, the
+top's flow 1 h 30 min up to its routed ECO stage, and that stage with the
+final steps 24 min in the third pass (`runs/kemi_fre/rel2_summary.txt`).
 
 Each step leaves its log and a one-line result in `build/signoff_summary/`,
 and the run ends with a table of step, verdict and time, which is also kept
@@ -165,38 +168,48 @@ runs some of the steps, for example `make signoff SIGNOFF_STEPS="scan targets"`.
 
 ## Open items and known weaknesses
 
-- The way failed its sign-off in rel1 on slew: 57 pins of high-fanout
-  placement-buffer nets reached up to 377.5 ps against the kit's 320 ps.
-  The repairs now keep 20% of margin (5417ec7), and a clean way run with it
-  (wx2) passes electrical and slack, but the release has not been rerun.
-  Because of it the top's `levels` check fails. Both rows stand in
-  `signoff/pending`.
-- Flat timing misses setup by 1.4 ps on `s_axis_tdata[142]` to
-  `u_parser.config_frame`, a port path inside the spine that passes at
-  sign-off. The flat check counts port budgets from the mean arrival over
-  every register, the ways' included (487.4 ps at SS), where sign-off counts
-  from the top's own registers (433.1 ps). Paths across the ways' pins pass
-  (setup 21.6 ps into W7, hold 24.2 ps). Record
-  `runs/kemi_fre/boundary_transitions.rst`.
+- The top is not signed off. Its latest complete layout (rel2, third pass)
+  fails `electrical` on 9 pins of long nets, up to 283.3 ps against 200 ps:
+  key nets into W0, a BUFx10 wire-buffer chain to the response-stamp flops,
+  delay cells in front of port buffers and one of a way's `rsp_stamp` pins.
+  The routed ECO now puts a BUFx6f halfway along such nets (f33818f); the
+  pass that used it did not finish its detailed route in this session (it
+  stood at 1,105 violations, after a DRT-1231 retry). Records
+  `runs/kemi_fre/eco_slew.rst` and `runs/kemi_fre/eco_pin_access.rst`. Row
+  `kemi_fre:electrical:slew/*` in `signoff/pending`.
+- The routed ECO reroutes the nets of every cell beside a changed one to
+  keep the router from stopping on pins without access point (DRT-1231).
+  That is over 6,800 nets for 300 new cells, and with 41 repeaters the
+  route converged slowly. A smaller change set (fewer delay cells, or
+  repeaters placed by global routing) is the likely way out.
+- rel2 was not one clean run: the top was redone from its routed ECO stage
+  at four later commits, each changing only `flow/kemi_fre/eco_route.tcl`.
+- The hand-off views, the flat check, the clock report, scan, IR and
+  targets checks were last run on rel1's layout; DRC and LVS of the top
+  too.
 - The sign-off's IR run feeds each way's current into one row of nodes at the
   middle of its supply pins and reads 6.92%. That row is open as a tool row
-  in `signoff/pending`, and `make check-ir` stands in for it (record
+  in `signoff/pending` (tried again under signoff 1.6d on rel1's layout: the
+  same figures), and `make check-ir` stands in for it (record
   `runs/kemi_fre/ir_top_grid.rst`, with the resistances of both, which are
   the same). Our check spreads the current evenly along the pins, which is
   closer to the way's cells but still not their placement.
-- The spine now tracks the ways across corners (its offset moves by 2.1 ps
-  between SS and FF, against 18.7 ps in tr7), but it sits about 28 ps early
-  at both. The tree aims at the taps plus the middle of the way's latency
-  span in its views (475.9 ps at SS), and the ways' registers arrive at
-  495.1 ps in the flat report, while the spine's came 10 ps short of the aim
-  (record
-  `runs/kemi_fre/spine_balance.rst`). Skew at the flops reads 93.5 ps at SS
-  against the limit of 100 ps.
-- The top's routed ECO added 381 delay cells in rel1 (121 in tr8b), and the
-  top's hold buffers are 8.04% of its cell area.
+- The spine tracks the ways across corners, but in rel1 it sat about 28 ps
+  early at both (record `runs/kemi_fre/spine_balance.rst`): the tree aims at
+  the middle of the way's latency span in its views, not at the ways'
+  registers' mean arrival. Skew at the flops read 93.5 ps at SS against the
+  limit of 100 ps in rel1.
+- A register that met setup at placement can miss it after routing; the
+  routed ECO now delays its clock by the tree's rule (record
+  `runs/kemi_fre/late_port_registers.rst`). In rel2 `u_parser.input_ipv4`
+  had room for one stage only, by the port skew limit.
+- The way's Liberty views list VDD and VSS as signal input pins, not as
+  `pg_pin` groups.
 
 - The register file's Liberty view is typical only (0.7 V, 25 C), so every
-  macro path figure is an estimate, with a 10% derate.
+  macro path figure is an estimate; sign-off times those paths with a 10%
+  derate. No path from a way's pin passes a register file, so no arc of the
+  timing models rests on it (`write_timing_model` reads no derate).
 - Three mutants of the default draw survive the bench, each unreachable from
   the ports in a short run: `TIMEOUT` bit 27 stuck at 0 in the threshold
   (visible only once the tick counter passes 2^27 ticks, about 26 minutes of
