@@ -46,14 +46,23 @@ check_step() {
 # A sign-off run is judged by the verdict in its report.json. The old report
 # is removed first, so that a run that dies early cannot leave the last
 # run's verdict behind. OPEN is kept apart from PASS and counts as a miss.
+# A run records its figures (SIGNOFF_RECORD) only when the level's flow did
+# not fail in this run: in rel2 a top sign-off on a missing layout replaced
+# the recorded figures of the top with two rows.
 signoff_step() {
   local name=$1
   local config=$2
   local out=$3
+  local flow=$4
   local start=$SECONDS
+  local record=${SIGNOFF_RECORD:+--record}
+  if [ -n "$record" ] && grep -qs '^FAIL' "$summary/$flow.result"; then
+    record=
+    echo "$flow failed: figures not recorded" >"$summary/$name.log"
+  fi
   rm -f "$out/report.json"
   signoff run "$config" -j "${SIGNOFF_JOBS:-8}" --out "$out" ${SIGNOFF_ONLY:+--only "$SIGNOFF_ONLY"} \
-    ${SIGNOFF_RECORD:+--record} >"$summary/$name.log" 2>&1
+    $record >>"$summary/$name.log" 2>&1
   local status=$?
   local verdict
   verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' "$out/report.json" \
@@ -77,7 +86,7 @@ run_step() {
     way_flow)
       step way_flow make way-final ;;
     way_signoff)
-      signoff_step way_signoff signoff/kemi_way.toml "$SIGNOFF_OUT/kemi_way" ;;
+      signoff_step way_signoff signoff/kemi_way.toml "$SIGNOFF_OUT/kemi_way" way_flow ;;
     way_views)
       step way_views make way-views -o build/kemi_way/6_final.gds ;;
     top_flow)
@@ -85,7 +94,7 @@ run_step() {
         WAY_VIEW_ODB=build/kemi_way/6_final.odb WAY_VIEW_CLOCK=propagated \
         'WAY_VIEW_SPEF=build/kemi_way/handoff/kemi_way_$*.spef' ;;
     top_signoff)
-      signoff_step top_signoff signoff/kemi_fre.toml "$SIGNOFF_OUT/kemi_fre" ;;
+      signoff_step top_signoff signoff/kemi_fre.toml "$SIGNOFF_OUT/kemi_fre" top_flow ;;
     scan)
       check_step scan make check-scan ;;
     four_state)
