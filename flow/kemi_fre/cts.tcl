@@ -95,19 +95,7 @@ estimate_parasitics -placement
 # the span of latencies of a stock tree built on the placed way.
 set estimated_latency {slow {142 323} fast {83 181}}
 
-proc clock_arrival {pin corner} {
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set arrival ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[lindex [$path tag] 1] eq $corner} {
-      set arrival [sta::time_sta_ui [$path arrival]]
-    }
-  }
-  $paths finish
-  return $arrival
-}
+source flow/kemi_fre/late_registers.tcl
 
 proc view_latency {corner} {
   global views estimated_latency
@@ -300,46 +288,14 @@ read_sdc flow/kemi_fre/kemi_fre.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Late port registers
-# A port budget counts from the mean arrival at the late corner, and the
-# capturing register's clock is read early, so a path from a port loses
-# the derates on the whole insertion delay. Where a spine register misses
-# setup and its outputs have room, its clock pin gets up to three buffers.
-# The sign-off holds a port register within 5% of the period (47 ps) of
-# the mean arrival at the spine's registers, so the delay stops 12 ps short
-# of that.
-set port_skew_limit [expr {0.05 * 941 - 12}]
-sta::worst_slack_cmd max
-set spine_arrivals {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  set arrival [clock_arrival $pin slow]
-  if {$master ne "kemi_way" && ![string match ICG* $master] && $arrival ne ""} {
-    lappend spine_arrivals $arrival
-  }
-}
-set spine_mean [expr {[tcl::mathop::+ {*}$spine_arrivals] / [llength $spine_arrivals]}]
+# Late port registers (late_registers.tcl): each gets its clock delay at once
 set delayed_registers {}
-foreach data_pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"] {
-  set slack [get_property $data_pin slack_max]
-  if {$slack >= 0 || [get_property [get_cells -of_objects $data_pin] ref_name] eq "kemi_way"} {
-    continue
-  }
-  set register [get_cells -of_objects $data_pin]
-  set clock_pin [get_pins -of_objects $register -filter "is_clock"]
-  set output_slack [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $register -filter "direction == output"] \
-    {get_property $pin slack_max}]]
-  set arrival [clock_arrival $clock_pin slow]
-  if {$arrival eq ""} {
-    continue
-  }
-  set room [expr {min($output_slack - 20, $spine_mean + $port_skew_limit - $arrival)}]
-  set stages [expr {min(3, int(ceil(-$slack / $stage_delay)), int(floor($room / $stage_delay)))}]
-  if {$stages > 0} {
-    delay_branch $clock_pin $stages
-    lappend delayed_registers [get_full_name $register] $stages
-  }
+proc delay_late_register {register clock_pin stages slack arrival spine_mean} {
+  global delayed_registers
+  delay_branch $clock_pin $stages
+  lappend delayed_registers [get_full_name $register] $stages
 }
+set spine_mean [late_port_registers $stage_delay delay_late_register]
 detailed_placement
 estimate_parasitics -placement
 utl::info FLW 104 [format "spine registers at %.1f ps, clock pins delayed: %s" $spine_mean $delayed_registers]

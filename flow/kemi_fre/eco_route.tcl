@@ -31,55 +31,15 @@ foreach inst [$block getInsts] {
 # runs here on the extracted parasitics: up to three BUFx2 stages (17 ps
 # each at SS) on the register's clock pin, as far as its outputs have room
 # and the register stays within the port skew limit of the mean.
-proc clock_arrival {pin corner} {
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set arrival ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[lindex [$path tag] 1] eq $corner} {
-      set arrival [sta::time_sta_ui [$path arrival]]
-    }
-  }
-  $paths finish
-  return $arrival
-}
-set stage_delay 17.0
-set port_skew_limit [expr {0.05 * 941 - 12}]
-sta::worst_slack_cmd max
-set spine_arrivals {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  set arrival [clock_arrival $pin slow]
-  if {$master ne "kemi_way" && ![string match ICG* $master] && $arrival ne ""} {
-    lappend spine_arrivals $arrival
-  }
-}
-set spine_mean [expr {[tcl::mathop::+ {*}$spine_arrivals] / [llength $spine_arrivals]}]
+source flow/kemi_fre/late_registers.tcl
 set late_registers {}
-foreach data_pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"] {
-  set slack [get_property $data_pin slack_max]
-  if {$slack >= 0 || [get_property [get_cells -of_objects $data_pin] ref_name] eq "kemi_way"} {
-    continue
-  }
-  set register [get_cells -of_objects $data_pin]
-  set clock_pin [get_pins -of_objects $register -filter "is_clock"]
-  set output_slack [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $register -filter "direction == output"] \
-    {get_property $pin slack_max}]]
-  set arrival [clock_arrival $clock_pin slow]
-  if {$arrival eq ""} {
-    continue
-  }
-  set room [expr {min($output_slack - 20, $spine_mean + $port_skew_limit - $arrival)}]
-  set stages [expr {min(3, int(ceil(-$slack / $stage_delay)), int(floor($room / $stage_delay)))}]
-  if {$stages > 0} {
-    lappend late_registers $clock_pin $stages
-    utl::info FLW 136 [format "%s misses setup by %.1f ps, clock at %.1f ps (spine mean %.1f): %d stages" \
-      [get_full_name $register] [expr {-$slack}] $arrival $spine_mean $stages]
-  } else {
-    utl::warn FLW 137 [format "%s misses setup by %.1f ps and has no room for clock delay" [get_full_name $register] [expr {-$slack}]]
-  }
+proc note_late_register {register clock_pin stages slack arrival spine_mean} {
+  global late_registers
+  lappend late_registers $clock_pin $stages
+  utl::info FLW 136 [format "%s misses setup by %.1f ps, clock at %.1f ps (spine mean %.1f): %d stages" \
+    [get_full_name $register] [expr {-$slack}] $arrival $spine_mean $stages]
 }
+late_port_registers 17.0 note_late_register
 
 if {[llength $late_registers]} {
   source flow/kemi_fre/route_layers.tcl

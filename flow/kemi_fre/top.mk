@@ -96,7 +96,7 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 	  | tee $(TOP_BUILD)/reports/4_cts.clock.rpt; exit $${PIPESTATUS[0]}
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(CTS_VIEW_FILES) $(TOP_BUILD)/cts_views.txt flow/common/setup.tcl flow/kemi_fre/settings.tcl \
-                        flow/kemi_fre/views.tcl flow/kemi_fre/cts.tcl flow/kemi_fre/htree.tcl flow/kemi_fre/kemi_fre.sdc
+                        flow/kemi_fre/views.tcl flow/kemi_fre/cts.tcl flow/kemi_fre/late_registers.tcl flow/kemi_fre/htree.tcl flow/kemi_fre/kemi_fre.sdc
 	$(call top_stage,flow/kemi_fre/cts.tcl,4_cts,$(TOP_BUILD)/logs,CTS_WAY_VIEWS=$(CTS_WAY_VIEWS))
 	! grep -E 'STA-[0-9]+\].* not found' $(TOP_BUILD)/logs/4_cts.log || { rm -f $@; exit 1; }
 
@@ -163,7 +163,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/co
 
 # Delay cells for the last hold misses and stronger drivers for the last
 # slew misses, each net that they touch routed again
-$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb flow/kemi_fre/eco_route.tcl flow/kemi_fre/route_layers.tcl \
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb flow/kemi_fre/eco_route.tcl flow/kemi_fre/late_registers.tcl flow/kemi_fre/route_layers.tcl \
                           flow/kemi_fre/settings.tcl
 	$(call top_stage,flow/kemi_fre/eco_route.tcl,5_4_eco,$(TOP_BUILD)/logs,$(TOP_STAGE_ENV))
 
