@@ -389,7 +389,8 @@ port loses the derates on the whole insertion delay. A spine register that
 misses setup, and whose outputs have 20 ps to spare, gets up to three BUFx2
 on its clock pin. The sign-off holds the registers on port paths within 5% of
 the period (47 ps) of the spine's mean arrival, so the added delay stops
-12 ps inside that window. The tree applies the rule on placement estimates;
+12 ps inside that window. The rule is ``flow/kemi_fre/late_registers.tcl``.
+The tree applies it on placement estimates;
 the routed ECO (``flow/kemi_fre/eco_route.tcl``) applies it again on the
 extracted layout, before its hold cells, since routing can leave a register
 short that met setup at placement (rel2: ``u_selector.ready``, 41 ps short
