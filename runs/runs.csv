@@ -45,4 +45,4 @@ rel1s,kemi_fre,signoff,17.4,n/a,3.4,0,0,7573,"SIGNOFF FAIL 27 passed: levels fai
 rel2w,kemi_way,signoff,12.3,n/a,5.0,0,0,2962,"release run rel2 (commit 3a3e6c8, make clean and make signoff): SIGNOFF PASS 28 passed; --release PASS 29 passed; worst slew 300.9 ps of 320; IR 0.183% VDD and 0.162% VSS; 81.9 mW; ECO 12 swaps 1 refused for hold"
 rel2r,kemi_fre,6_final,5.7,0,2.5,0,0,7649,rel2 third pass (3501615; top redone from 5_4_eco): flow session; clock delay on 2 late port registers (4 BUFx2); 263 delay cells; 32 drivers sized; 6862 nets routed again with 0 violations; hold buffers 8.73%
 rel2s,kemi_fre,signoff,15.5,n/a,2.5,0,n/a,7649,rel2 third pass: sign-off slack electrical clocks power only: electrical FAIL 9 pins up to 283.3 ps over 200 ps; mean arrival 501.8 ps; skew 68.0 ps; port skew 36.9 ps; 670.0 mW; drc lvs ir not run
-rel2p5,kemi_fre,5_4_eco,n/a,n/a,n/a,0,1105,n/a,rel2 fifth pass (f33818f): 41 repeaters and 17 sized drivers; 7102 nets routed again; DRT-1231 on another pin then retried in the same session; 1105 violations when the session ended; no layout
+rel2p5,kemi_fre,5_4_eco,n/a,n/a,n/a,0,1103,n/a,rel2 fifth pass (f33818f): 41 repeaters and 17 sized drivers; 7102 nets routed again; DRT-1231 on another pin then retried in the same session; 1103 violations after 65 iterations of the retried route; stopped; no layout

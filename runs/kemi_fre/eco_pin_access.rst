@@ -65,7 +65,7 @@ Figures
        ``u_packer.u_fifo.g_entry[18].entry_q[101]``, a cell outside the
        neighbour set; the retry removed its 3 nets' wires and routed again
        in the same session, starting from 20,371 violations, and stood at
-       1,105 for several iterations when the session ended
+       1,103 after 65 iterations, when it was stopped (15:34)
 
 The retry works (a second ``detailed_route`` in the same session runs),
 but it begins again from the stopped route's state. The neighbour rule

@@ -47,8 +47,8 @@ Passes
      - f33818f
      - the top from ``5_4_eco``, same copy
      - 41 repeaters and 17 sized drivers; the ECO's route met DRT-1231 on
-       another pin, retried, and stood at 1,105 violations when the session
-       ended; no layout
+       another pin, retried, and stood at 1,103 violations after 65 iterations,
+       when it was stopped; no layout
 
 Pass 4 and 5 ran in a second checkout whose build folder was copied from
 the first with its dates, and whose source files were dated before it, so

@@ -174,7 +174,8 @@ runs some of the steps, for example `make signoff SIGNOFF_STEPS="scan targets"`.
   delay cells in front of port buffers and one of a way's `rsp_stamp` pins.
   The routed ECO now puts a BUFx6f halfway along such nets (f33818f); the
   pass that used it did not finish its detailed route in this session (it
-  stood at 1,105 violations, after a DRT-1231 retry). Records
+  stood at 1,103 violations after 65 iterations of a DRT-1231 retry and was
+  stopped). Records
   `runs/kemi_fre/eco_slew.rst` and `runs/kemi_fre/eco_pin_access.rst`. Row
   `kemi_fre:electrical:slew/*` in `signoff/pending`.
 - The routed ECO reroutes the nets of every cell beside a changed one to
