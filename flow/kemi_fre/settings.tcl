@@ -35,6 +35,13 @@ set grt_hold_margin 4
 # at SS, so the repairs on global-route parasitics aim 20% below the limits.
 set slew_margin 20
 
+# The final global route is not the one that the repairs saw: on rel2 it
+# had 28 pins over 200 ps (up to 268.0 ps on W0's key_data[14]), and the
+# routed layout read up to 1.26 times its slew on those nets (337.8 ps).
+# The repair on the final route therefore aims at 140 ps, which the same
+# ratio takes to 176 ps.
+set final_slew_margin 30
+
 set eco_setup_margin 5
 set eco_swap_hold_margin 4
 
