@@ -247,119 +247,35 @@ if {[llength $late_registers] || [llength $endpoints] || [dict size $drivers]} {
     detailed_placement -max_displacement {20 4}
   }
 
-  # Every net of a new, resized or moved cell is routed again, since its
-  # old wires end away from the pins or on a pin that changed.
-  set nets {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
-        lappend nets $net
-      }
-    }
-  }
-  # A cell beside a new or moved one can lose the access point that its
-  # routed pins use, and the router then stops (DRT-1231, rel2: the SE pin
-  # of a flop beside new cells, in both passes). The nets of every cell
-  # that touches a changed cell's outline, widened by 1 um across and one
-  # row up and down, are routed again too.
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set changed_cells {}
+  # Every signal net is routed again in full, from its global route: the
+  # changed nets from the incremental route below, the others from the
+  # guides that the database keeps.
+  # Routing only the changed nets, and then those of their neighbours,
+  # met DRT-1231 (a pin without access point) in four of five rel2 passes
+  # and in the trial of b480653, each time on a pin of the packer's FIFO
+  # that the router's search-and-repair worker saw on its boundary, and
+  # each time in the third iteration or later; a second route in the same
+  # session from the stopped one did not converge (1,103 violations after
+  # 65 iterations). A full route of the top from its guides has met no such
+  # stop in any run.
+  set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      lappend changed_cells $inst
+      incr changed
     }
   }
-  set listed [dict create]
-  foreach net $nets {
-    dict set listed $net 1
-  }
-  set neighbours 0
-  foreach inst $changed_cells {
-    set box [$inst getBBox]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    set xlo [expr {[$box xMin] - [$block getDbUnitsPerMicron]}]
-    set xhi [expr {[$box xMax] + [$block getDbUnitsPerMicron]}]
-    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
-      if {![dict exists $rows $y]} {
-        continue
-      }
-      foreach entry [dict get $rows $y] {
-        lassign $entry left right other
-        if {$right < $xlo || $left > $xhi} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $listed $net]} {
-            dict set listed $net 1
-            lappend nets $net
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
+  set nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr nets
     }
   }
-  utl::info FLW 132 "[llength $nets] nets routed again, $neighbours of them only for cells beside changed ones"
+  utl::info FLW 132 "$changed cells new, resized or moved; $nets nets routed again"
   global_route -end_incremental
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  # A pin that has lost its access point stops the router (DRT-1231). The
-  # wires of every net on that pin's cell are then removed too and the route
-  # runs again, at most three times.
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc build/kemi_fre/reports/5_4_eco_drc.rpt -verbose 1} message]} {
-      break
-    }
-    # The router's message names the pin in the log, not in the error
-    set log build/kemi_fre/logs/5_4_eco.log
-    set pin_name ""
-    if {[file exists $log]} {
-      set stream [open $log]
-      foreach {all name} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] {
-        set pin_name $name
-      }
-      close $stream
-    }
-    if {$attempt > 3 || $pin_name eq ""} {
-      error $message
-    }
-    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error $message
-    }
-    set cleared 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    utl::warn FLW 140 "attempt $attempt: $pin_name has no access point; $cleared nets of [$inst getName] routed again"
-    global_route -start_incremental
-    global_route -end_incremental
-  }
+  detailed_route -output_drc build/kemi_fre/reports/5_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   set markers [detailed_route_num_drvs]
   if {$markers > 0} {
     write_db build/kemi_fre/5_4_eco_markers.odb
