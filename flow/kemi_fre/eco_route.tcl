@@ -265,6 +265,9 @@ if {[llength $late_registers] || [llength $endpoints] || [dict size $drivers]} {
       incr changed
     }
   }
+  # The incremental global route first, while the wires stand: with every
+  # wire gone it took all nets for new ones and stopped (GRT-0232).
+  global_route -end_incremental
   set nets 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -273,7 +276,6 @@ if {[llength $late_registers] || [llength $endpoints] || [dict size $drivers]} {
     }
   }
   utl::info FLW 132 "$changed cells new, resized or moved; $nets nets routed again"
-  global_route -end_incremental
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   detailed_route -output_drc build/kemi_fre/reports/5_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   set markers [detailed_route_num_drvs]
