@@ -71,3 +71,33 @@ The retry works (a second ``detailed_route`` in the same session runs),
 but it begins again from the stopped route's state. The neighbour rule
 does not cover every pin that loses its access point; which shapes take it
 away was not found.
+
+Where the router stops
+----------------------
+
+By a reading of the router's source (not traced in a run), OpenROAD's
+detailed router raises DRT-1231 in the search-and-repair worker
+that builds a net's pins (``FlexDRWorker::initNet_term_helper``): a pin is
+taken into the worker because the net's route touches it inside the
+worker's box, and only access points that lie inside that box are kept.
+When the box edge of an iteration cuts a pin so that its access points all
+lie outside, the worker has none and the router stops. The worker boxes
+move with the iteration. That fits what the runs show: the stop comes in
+the third iteration or later, on pins that the ECO did not touch. The trial of b480653 (run t9) stopped the same way on
+the same pin as rel2's fifth pass (``g_entry[18].entry_q[101]`` D), with
+only 4 repeaters, after 6,156 nets had lost their wires.
+
+Second fix
+----------
+
+``flow/kemi_fre/eco_route.tcl`` (b1cc3db, 9675b5f): after the incremental
+global route of the changed nets, every signal net loses its wires and the
+router routes the whole top from its guides, as in the stage
+``5_2_route``, which has not met DRT-1231 in any run. The incremental
+global route runs first: with every wire gone it took all nets for new
+ones and stopped with GRT-0232. The retry and the neighbour rule are gone.
+
+Trial t9 (rel2's database, b480653's final global route): 257 cells new,
+resized or moved; 52,589 nets routed; 0 violations after 12 iterations in
+24 min 55 s (8 threads); the stage ``5_2_route`` of the same run took
+27 min 34 s.
