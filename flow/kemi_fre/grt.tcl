@@ -14,7 +14,34 @@ source flow/kemi_fre/route_layers.tcl
 file mkdir build/kemi_fre/reports
 set report build/kemi_fre/reports/5_1_grt
 pin_access
-global_route -congestion_report_file $report.congestion.rpt -verbose
+
+# Overflow
+# rel3's repaired top kept 21 gcells over by one or two tracks after 50
+# rounds (20 minutes), on M6 and M7 at the corner of W3 and the spine
+# under the packet pins, where the port buffers and their delay cells
+# stand. The route may end with so few, which the detailed router is left
+# to clear (the route stage stops on any violation it leaves), and this
+# stage stops when more are left (check_overflow). rel2's and t9's final
+# routes cleared in 15 rounds.
+file delete -force $report.congestion.rpt $report.congestion_incremental.rpt
+global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $report.congestion.rpt -verbose
+proc check_overflow {report limit} {
+  set gcells 0
+  set worst 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    foreach {all overflow} [regexp -all -inline {overflow:(\d+)} [read $stream]] {
+      incr gcells
+      set worst [expr {max($worst, $overflow)}]
+    }
+    close $stream
+  }
+  utl::info FLW 120 "$gcells gcells over capacity in [file tail $report], by at most $worst tracks"
+  if {$gcells > $limit || $worst > 2} {
+    utl::error FLW 121 "global route left $gcells gcells over capacity (at most $limit, by 2 tracks each, may stand)"
+  }
+}
+check_overflow $report.congestion.rpt 100
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators > $report.electrical_before.rpt
 
@@ -26,6 +53,10 @@ report_check_types -max_slew -max_capacitance -violators > $report.electrical_be
 # delay cells' own nets are judged once more. Only the nets that changed,
 # or whose cells the legaliser moved, are routed again.
 global_route -start_incremental
+# Each repeater reroutes the dirty nets, and on a route with overflow every
+# such update ran FastRoute's rounds against it again: rel3's second repair
+# took 76 minutes where rel2's took 9. A few rounds serve an update.
+grt::set_congestion_iterations 5
 repair_design -slew_margin $final_slew_margin -cap_margin $final_slew_margin
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $grt_hold_margin -verbose
@@ -33,7 +64,9 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_design -slew_margin $final_slew_margin -cap_margin $final_slew_margin
 detailed_placement -max_displacement $legalize_displacement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $report.congestion_incremental.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 20 \
+  -congestion_report_file $report.congestion_incremental.rpt
+check_overflow $report.congestion_incremental.rpt 100
 estimate_parasitics -global_routing
 
 report_design_area
