@@ -88,7 +88,12 @@ run_step() {
     way_signoff)
       signoff_step way_signoff signoff/kemi_way.toml "$SIGNOFF_OUT/kemi_way" way_flow ;;
     way_views)
-      step way_views make way-views -o build/kemi_way/6_final.gds ;;
+      # The flag target writes the views only when the way's final data or
+      # the view scripts are newer than them; 'way-views' always wrote
+      # them, so a second 'make signoff' on a finished way rebuilt the top
+      # from its floorplan (rel3).
+      step way_views make build/views/kemi_way_views.done -o build/kemi_way/6_final.gds \
+        -o "$PWD/build/kemi_way/6_final.gds" ;;
     top_flow)
       step top_flow make top-final -o build/kemi_way/6_final.odb -o build/kemi_way/6_final.gds \
         WAY_VIEW_ODB=build/kemi_way/6_final.odb WAY_VIEW_CLOCK=propagated \

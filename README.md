@@ -132,7 +132,7 @@ way flow is not run a second time.
 |---|---|---|
 | `way_flow` | `make way-final`, synthesis to `build/kemi_way/6_final.gds` | 30 min 46 s |
 | `way_signoff` | `signoff run signoff/kemi_way.toml --out build/signoff/kemi_way` | 6 min 5 s |
-| `way_views` | `make way-views`, the routed way's LEF and SS, TT and FF Liberty in `build/views` | 40 s |
+| `way_views` | `make build/views/kemi_way_views.done`, the routed way's LEF and SS, TT and FF Liberty in `build/views`, written only when older than the way's final data | 40 s |
 | `top_flow` | `make top-final`, synthesis to `build/kemi_fre/6_final.gds` with the ways merged | 1 h 4 min to the routed ECO, 18 min 30 s from it after the mend |
 | `top_signoff` | `signoff run signoff/kemi_fre.toml --out build/signoff/kemi_fre` | 28 min 20 s (drc 28 min of it) |
 | `scan` | `make check-scan`, scan shift through every chain of both final netlists | 2 min 1 s |
