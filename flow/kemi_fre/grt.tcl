@@ -52,10 +52,13 @@ report_check_types -max_slew -max_capacitance -violators > $report.electrical_be
 # misses that the new repeaters open are mended with delay cells, and the
 # delay cells' own nets are judged once more. Only the nets that changed,
 # or whose cells the legaliser moved, are routed again.
-global_route -start_incremental
 # Each repeater reroutes the dirty nets, and on a route with overflow every
 # such update ran FastRoute's rounds against it again: rel3's second repair
-# took 76 minutes where rel2's took 9. A few rounds serve an update.
+# took 76 minutes where rel2's took 9. Without -allow_congestion here, the
+# updates also reroute every net near the overflow (a stack sample of rel3's
+# first try at this stage: getCongestionNets under updateDirtyRoutes, no
+# progress line in 8 minutes). A few rounds serve an update.
+global_route -start_incremental -allow_congestion
 grt::set_congestion_iterations 5
 repair_design -slew_margin $final_slew_margin -cap_margin $final_slew_margin
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
