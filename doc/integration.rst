@@ -13,11 +13,12 @@ Kemi-FRE interface document, and the figures below are derived in the
 Kemi-FRE plan.
 
 Figures from layout runs are kept in this one table so that they can be
-replaced after each release run. rel2 is the release run of 1.0: its way
-signed off, and its top did not (see the README). The top's figures below
-are rel1's, the last run whose views and flat clock report were made; rel2's
-top moved the whole clock about 69 ps later with the way's longer latency
-(mean arrival for the port budgets 501.8 ps at SS in its third pass).
+replaced after each release run. rel3 is the release run of 1.0: its way
+signed off, and its top has no layout (see the README). The top's figures
+below are rel1's, the last run whose views and flat clock report were
+made; later tops moved the whole clock about 70 ps later with the way's
+longer latency (mean arrival for the port budgets 501.8 ps at SS in rel2's
+third pass, 503.2 ps in trial t9).
 
 =========================================================  ==========================================  =====
 Figure                                                     Value                                       Run
@@ -30,11 +31,11 @@ Skew at the registers                                      93.5 ps at SS, 62.0 p
 Mean arrival that the port budgets count from (sign-off)   433.1 ps at SS, 267.8 ps at FF              rel1
 Power, sustained workload at TT                            669.7 mW, 656.0 mW of it in the eight ways  rel1
 Static IR drop of the top (``make check-ir``)              1.36% on VDD, 1.16% on VSS                  rel1
-Static IR drop of a way (sign-off)                         0.18% on VDD, 0.16% on VSS                  rel2
+Static IR drop of a way (sign-off)                         0.18% on VDD, 0.16% on VSS                  rel3
 =========================================================  ==========================================  =====
 
 The ways' power is the 82.0 mW a way that the top's sign-off configuration
-gives each instance, from the way's own sign-off run (81.9 mW in rel1 and rel2).
+gives each instance, from the way's own sign-off run (81.9 mW in rel1, rel2 and rel3).
 
 Outline
 -------

@@ -487,6 +487,15 @@ net to 200 ps with ``set_max_transition``, so its repairs place repeaters in
 the channels and the spine, and sign-off's slew check reads the way pins
 against the views.
 
+The repairs aim below the limit, since the routed layout reads more than
+the estimate they judge. The repairs on global-route parasitics aim 20%
+below it (160 ps). The last repair, on the top's final global route, aims
+30% below it (140 ps): on rel2's long nets the extracted layout read up to
+1.26 times the final route's slew (337.8 ps against 268.0 ps on W0's
+``key_data[14]``), which takes 140 ps to 176 ps and 160 ps to 202 ps. With
+it, trial t9's sign-off read 177.8 ps at worst (record
+``runs/kemi_fre/eco_slew.rst``).
+
 Protocol models
 ---------------
 

@@ -46,3 +46,8 @@ rel2w,kemi_way,signoff,12.3,n/a,5.0,0,0,2962,"release run rel2 (commit 3a3e6c8, 
 rel2r,kemi_fre,6_final,5.7,0,2.5,0,0,7649,rel2 third pass (3501615; top redone from 5_4_eco): flow session; clock delay on 2 late port registers (4 BUFx2); 263 delay cells; 32 drivers sized; 6862 nets routed again with 0 violations; hold buffers 8.73%
 rel2s,kemi_fre,signoff,15.5,n/a,2.5,0,n/a,7649,rel2 third pass: sign-off slack electrical clocks power only: electrical FAIL 9 pins up to 283.3 ps over 200 ps; mean arrival 501.8 ps; skew 68.0 ps; port skew 36.9 ps; 670.0 mW; drc lvs ir not run
 rel2p5,kemi_fre,5_4_eco,n/a,n/a,n/a,0,1103,n/a,rel2 fifth pass (f33818f): 41 repeaters and 17 sized drivers; 7102 nets routed again; DRT-1231 on another pin then retried in the same session; 1103 violations after 65 iterations of the retried route; stopped; no layout
+t9r,kemi_fre,6_final,9.4,0,3.1,0,0,7704,"trial: rel2's top database from 5_1_grt_repaired on; final-route repair of b480653 (0 pins over 200 ps at global route); routed ECO of 9675b5f (4 repeaters, 7 sized, 242 delay cells, 2 late registers; all 52589 nets routed again, 0 violations after 12 iterations); hold buffers 8.69%"
+t9s,kemi_fre,signoff,19.2,n/a,3.1,0,0,7728,"trial t9 sign-off (run on rel2's way, no way sign-off in its folder): 26 passed; slew passes (electrical failed only on the stale pending slew row, since removed); drc and lvs pass; ir open (tool row); levels fails (no way run in the folder); record fails on cell area and wire length against rel1's figures; 670.2 mW"
+rel3w,kemi_way,signoff,20.6,n/a,1.0,0,0,2955,"release run rel3 (make clean at b480653; last invocation at 187da9c): SIGNOFF PASS 28 passed in each of four invocations on one layout; worst slew 308.1 ps of 320; IR 0.182% VDD and 0.162% VSS; 81.9 mW; ECO 10 swaps 0 refused; way flow unchanged since rel2 yet other figures"
+rel3g,kemi_fre,5_1_grt,-12.1,n/a,4.0,71,n/a,7740,"rel3 final global route (187da9c): 71 gcells over by at most 2 tracks after 20 rounds; repair on it 146 nets, 228 buffers, 24 sized, 26 delay cells; 6 pins over 200 ps left; hold buffers 8.28%"
+rel3r,kemi_fre,5_2_route,n/a,n/a,n/a,0,2,n/a,"rel3 detailed route: 2 M3 spacing markers against VDD and VSS in the spine's north-west corner from iteration 20 to 42 at least; the stage fails on any left; no layout"

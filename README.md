@@ -10,52 +10,53 @@ beat. It accepts one packet per cycle at 1.0625 GHz in ASAP7. The top level
 export packer) and eight copies of the hardened way partition `kemi_way`,
 each with 256 records in eight `fakeregfile_128x64` macros, 64 macros in all.
 
-![Routed top (rel2, third pass): eight ways, the spine between W3 and W4, pins over the spine](runs/kemi_fre_routed.png)
+![Routed top (trial t9): eight ways, the spine between W3 and W4, pins over the spine](runs/kemi_fre_routed.png)
 
-**Status at release 1.0 (run rel2): the way is signed off, the top is
-not.** `kemi_way` gave SIGNOFF PASS in rel2, a clean `make clean` and
-`make signoff` of commit 3a3e6c8, and SIGNOFF PASS under `signoff run
---release`. The top `kemi_fre` of that run stopped in its routed ECO stage,
-and was redone from that stage after each mend of the ECO script. Its
-latest complete layout (third pass, commit 3501615) meets setup (+15.5 ps)
-and hold (+2.5 ps) at sign-off, but fails `electrical`: 9 pins on long nets
-reach up to 283.3 ps against the design's limit of 200 ps. The mend for
-them (repeaters, f33818f) is committed; its pass did not finish routing in
-this session (record `runs/kemi_fre/rel2_release.rst`). The top's `ir` stays
-open as a tool row. DRC and LVS of the top were last passed in rel1.
+**Status at release 1.0 (run rel3): the way is signed off, the top is
+not.** `kemi_way` gave SIGNOFF PASS in rel3, which began as `make clean`
+and `make signoff` of commit b480653 and ended as `make signoff` at 187da9c
+in the same build folder (record `runs/kemi_fre/rel3_release.rst`). The
+top of rel3 has no layout: its detailed route stood at 2 M3 spacing
+markers (against VDD and VSS in the spine's north-west corner, where its
+final global route had overflowed) from the 20th iteration on. The same
+top scripts, run on rel2's database as trial t9, gave a clean route and a
+sign-off with setup +19.2 ps, hold +3.1 ps, worst slew 177.8 ps of 200 ps,
+DRC and LVS passing; that run failed only on a stale pending row, on the
+way's missing run in its folder and on recorded figures, and the `ir` tool
+row stays open (`runs/kemi_fre/t9_signoff_excerpt.txt`).
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV derates and
-28 ps of setup uncertainty. Way figures come from the release run rel2
-(commit 3a3e6c8). Top figures come from rel2's third pass (commit 3501615,
-the top redone from its routed ECO stage; sign-off's `slack`, `electrical`,
-`clocks` and `power` run on its layout) where the row says rel2/3, and
-from rel1 (commit 6589645, top ECO at e433163) where the row names it. Run
-names refer to `runs/runs.csv` and the records under `runs/`.
+28 ps of setup uncertainty. Way figures come from the release run rel3.
+Top figures come from trial t9 (rel2's top redone from its repaired
+database with rel3's scripts, record `runs/kemi_fre/rel3_release.rst`)
+where the row says t9, and from rel1 (commit 6589645, top ECO at e433163)
+where the row names it. Run names refer to `runs/runs.csv` and the records
+under `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | 1 packet per cycle | 1.0000 (1536 beats in 1536 cycles, every beat evicting) | bench `test=workload` |
-| Way sign-off | SIGNOFF PASS | PASS, 28 passed; `--release` PASS, 29 passed | rel2 |
-| Way setup, hold | >= 0 at SS and FF | +12.3 ps, +5.0 ps | rel2 |
-| Way slew | 320 ps (kit) | 300.9 ps at SS (rel1: 377.5 ps) | rel2 |
-| Way static IR drop | 0.5% | 0.183% VDD, 0.162% VSS (1.28 mV) | rel2 |
-| Way power | (reported) | 81.9 mW at TT | rel2 |
-| Top sign-off | SIGNOFF PASS | not reached: pass 3 fails electrical; pass 5 did not finish routing | rel2 |
-| Top setup, hold | >= 0 at SS and FF | +15.5 ps (SS), +2.5 ps (FF) | rel2/3 |
-| Top slew | 200 ps (SDC) | 283.3 ps at SS, 9 pins over (rel1: 193.5 ps) | rel2/3 |
-| Top clock | tree built, port registers near the mean | passes; mean arrival 501.8 ps at SS, skew 68.0 ps, port skew 36.9 ps | rel2/3 |
-| Top DRC, LVS | clean | pass | rel1 |
+| Way sign-off | SIGNOFF PASS | PASS, 28 passed (rel3); `--release` PASS, 29 passed (rel2) | rel3, rel2 |
+| Way setup, hold | >= 0 at SS and FF | +20.6 ps, +1.0 ps (rel2: +12.3, +5.0 from the same scripts) | rel3 |
+| Way slew | 320 ps (kit) | 308.1 ps at SS (rel1: 377.5 ps) | rel3 |
+| Way static IR drop | 0.5% | 0.182% VDD, 0.162% VSS (1.27 mV) | rel3 |
+| Way power | (reported) | 81.9 mW at TT | rel3 |
+| Top sign-off | SIGNOFF PASS | not reached: rel3's route left 2 markers; t9: 26 passed, no layout miss (see status) | rel3, t9 |
+| Top setup, hold | >= 0 at SS and FF | +19.2 ps (SS), +3.1 ps (FF) | t9 |
+| Top slew | 200 ps (SDC) | 177.8 ps at SS (rel2, third pass: 283.3 ps) | t9 |
+| Top clock | tree built, port registers near the mean | passes; mean arrival 503.2 ps at SS, port skew 37.6 ps of 47.05 ps | t9 |
+| Top DRC, LVS | clean | pass | t9 |
 | Top static IR drop | 2.5% | sign-off 6.92% VDD, 6.09% VSS (tool row); own check 1.36% VDD, 1.16% VSS (`make check-ir`) | rel1 |
-| Static IR drop, both levels | 3% a rail | VDD 0.18% + 1.36% = 1.54%, VSS 0.16% + 1.16% = 1.32% (way sign-off plus our check of the top) | rel2 (way), rel1 (top) |
-| Top power | (reported) | 670.0 mW at TT, 656.0 mW of it in the eight ways | rel2/3 |
+| Static IR drop, both levels | 3% a rail | VDD 0.18% + 1.36% = 1.54%, VSS 0.16% + 1.16% = 1.32% (way sign-off plus our check of the top) | rel3 (way), rel1 (top) |
+| Top power | (reported) | 670.2 mW at TT | t9 |
 | Flat timing, both levels' netlists | >= 0 | setup +20.0 ps (func, SS), hold +3.4 ps (FF); into the ways setup >= 42.9 ps, hold >= 24.2 ps (check of 2d4e0f0 on rel1's data) | rel1 |
 | Utilization per way at floorplan | 54% | 53.96% (67.716 x 136.620 um die) | rel1 |
 | Channels between ways | at most 12 um | 10.812 um | rel1 |
 | Strip outline | 5:1, die 99,137.1 um2 | 702.054 x 141.210 um (4.97:1, 99,137 um2) | rel1 |
 | SLVT share of cells | at most 32% | 4.24% over both levels (top 2,918 of 48,751 cells, each way 719 of 19,467) | rel1 |
-| Hold buffers | under 10% of cell area | way 4.90%, top 8.04%, both levels 5.66% (rel1); top 8.73% in the flow's final report of rel2/3 | rel1, rel2/3 |
+| Hold buffers | under 10% of cell area | way 4.90%, top 8.04%, both levels 5.66% (rel1); top 8.69% in the flow's final report of t9 | rel1, t9 |
 | H-tree tap arrivals | within 20 ps | 5.9 ps at SS, 4.9 ps at FF (both levels flat, extracted) | rel1 |
 | Clock insertion, skew at flops | 595 ps, 100 ps | 522.5 ps at SS; 93.5 ps at SS, 62.0 ps at FF | rel1 |
 | Spine against the ways' mean arrival | (tracked) | spine 29.1 ps early at SS and 27.0 ps at FF (tr7: 16.4 and 35.1 ps) | rel1 |
@@ -63,14 +64,14 @@ names refer to `runs/runs.csv` and the records under `runs/`.
 
 ## Release 1.0
 
-Release 1.0 is the run rel2: commit 3a3e6c8 from `make clean`, with the
-top redone from its routed ECO stage at 649b147, 3501615, ec68880 and
-f33818f, each of which changes only `flow/kemi_fre/eco_route.tcl` (record
-`runs/kemi_fre/rel2_release.rst`, tables in
-`runs/kemi_fre/rel2_summary.txt`). It is not signed off: the way is, the top
-is not (see the status above). rel1 (commit 6589645, record
+Release 1.0 is the run rel3: `make clean` at commit b480653, ended by
+`make signoff` at 187da9c in the same build folder after three restarts,
+each before the stages that read the changed files (record
+`runs/kemi_fre/rel3_release.rst`, step table
+`runs/kemi_fre/rel3_summary.txt`). It is not signed off: the way is, the
+top is not (see the status above). rel1 (commit 6589645, record
 `runs/kemi_fre/rel1_release.rst`) is the last run whose hand-off views were
-built and checked, and the last whose top passed DRC and LVS.
+built and checked.
 The hand-off items are built by `make signoff` (step `views`) or on their
 own by `make views`, into `build/views/`:
 
@@ -145,9 +146,10 @@ way flow is not run a second time.
 
 rel1 ran for about 2 h 50 min of steps in all, in two passes (record
 `runs/kemi_fre/rel1_release.rst`, summary `runs/kemi_fre/rel1_summary.txt`).
-In rel2 the way's flow took 42 min 42 s and its sign-off 6 min 7 s, the
-top's flow 1 h 30 min up to its routed ECO stage, and that stage with the
-final steps 24 min in the third pass (`runs/kemi_fre/rel2_summary.txt`).
+In rel3 the way's flow took 34 min 16 s and its sign-off about 6 min; the
+top's second repair pass took 76 min on a route with overflow, its final
+global route 16 min and its detailed route over 50 min
+(`runs/kemi_fre/rel3_summary.txt`).
 
 Each step leaves its log and a one-line result in `build/signoff_summary/`,
 and the run ends with a table of step, verdict and time, which is also kept
@@ -168,26 +170,30 @@ runs some of the steps, for example `make signoff SIGNOFF_STEPS="scan targets"`.
 
 ## Open items and known weaknesses
 
-- The top is not signed off. Its latest complete layout (rel2, third pass)
-  fails `electrical` on 9 pins of long nets, up to 283.3 ps against 200 ps:
-  key nets into W0, a BUFx10 wire-buffer chain to the response-stamp flops,
-  delay cells in front of port buffers and one of a way's `rsp_stamp` pins.
-  The routed ECO now puts a BUFx6f halfway along such nets (f33818f); the
-  pass that used it did not finish its detailed route in this session (it
-  stood at 1,103 violations after 65 iterations of a DRT-1231 retry and was
-  stopped). Records
-  `runs/kemi_fre/eco_slew.rst` and `runs/kemi_fre/eco_pin_access.rst`. Row
-  `kemi_fre:electrical:slew/*` in `signoff/pending`.
-- The routed ECO reroutes the nets of every cell beside a changed one to
-  keep the router from stopping on pins without access point (DRT-1231).
-  That is over 6,800 nets for 300 new cells, and with 41 repeaters the
-  route converged slowly. A smaller change set (fewer delay cells, or
-  repeaters placed by global routing) is the likely way out.
-- rel2 was not one clean run: the top was redone from its routed ECO stage
-  at four later commits, each changing only `flow/kemi_fre/eco_route.tcl`.
+- The top is not signed off. rel3's detailed route kept 2 M3 spacing
+  markers against the supply rails in the spine's north-west corner, under
+  the packet pins, where the port buffers and their delay cells crowd (587
+  cells in about 12 x 10 um, 335 of them delay cells) and the final global
+  route had 71 gcells over capacity (record `runs/kemi_fre/grt_overflow.rst`).
+  The cause is not mended: spreading that corner (port buffers into the die
+  margin, or delay cells kept out of it) is the next step.
+- The way's flow gives other figures from one clean run to the next with
+  unchanged files (rel2: setup +12.3, hold +5.0 ps; rel3: +20.6, +1.0 ps),
+  and the top follows its views; the cause was not traced. The top's stages
+  repeated byte for byte within rel3.
+- The final global route lets up to 100 gcells over capacity by at most 2
+  tracks stand for the detailed router, and its check reads a missing
+  congestion report as no overflow. That holds for the full route, whose
+  report is missing exactly when it ends clear; whether the incremental
+  route writes one at all was not checked.
+- The routed ECO now routes every signal net again from its guides (25
+  minutes in t9), since routing only the changed nets stopped on DRT-1231
+  (record `runs/kemi_fre/eco_pin_access.rst`).
+- The second repair pass (`grt_repair.tcl`) still runs 50 FastRoute rounds
+  for each repeater's reroute; on a route with overflow that took 76 min in
+  rel3.
 - The hand-off views, the flat check, the clock report, scan, IR and
-  targets checks were last run on rel1's layout; DRC and LVS of the top
-  too.
+  targets checks were last run on rel1's layout.
 - The sign-off's IR run feeds each way's current into one row of nodes at the
   middle of its supply pins and reads 6.92%. That row is open as a tool row
   in `signoff/pending` (tried again under signoff 1.6d on rel1's layout: the
