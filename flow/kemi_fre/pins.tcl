@@ -45,4 +45,16 @@ foreach port [get_ports {m_axis_t* scan_out*}] {
 }
 set_io_pin_constraint -pin_names $north -region top:$spine_left-$spine_right
 set_io_pin_constraint -pin_names $south -region bottom:$spine_left-$spine_right
-place_pins -hor_layers M6 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+# Pins four tracks apart
+# At two tracks the placer packed all packet pins into the west 40 um of
+# the spine, next to the parser's registers, which then filled that corner
+# with their port buffers and about two HB4xp67 each for the input hold
+# (the input's minimum budget of 0 counts from the mean arrival, about
+# 50 ps ahead of the registers' clock at FF with the derates): rel3 had
+# 1,060 delay cells in x 310-360 um, y above 124 um, rows there at 100%,
+# and its final global route overflowed there (71 gcells), while the
+# spine's north-east quarter stood at 0-24%. Four tracks give 418 M5 and 313 M7
+# slots over the spine's 80.3 um, so about 600 pins an edge take 82% of
+# them and reach across the whole spine.
+place_pins -hor_layers M6 -ver_layers {M5 M7} -min_distance 4 -min_distance_in_tracks
