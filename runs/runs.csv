@@ -51,3 +51,4 @@ t9s,kemi_fre,signoff,19.2,n/a,3.1,0,0,7728,"trial t9 sign-off (run on rel2's way
 rel3w,kemi_way,signoff,20.6,n/a,1.0,0,0,2955,"release run rel3 (make clean at b480653; last invocation at 187da9c): SIGNOFF PASS 28 passed in each of four invocations on one layout; worst slew 308.1 ps of 320; IR 0.182% VDD and 0.162% VSS; 81.9 mW; ECO 10 swaps 0 refused; way flow unchanged since rel2 yet other figures"
 rel3g,kemi_fre,5_1_grt,-12.1,n/a,4.0,71,n/a,7740,"rel3 final global route (187da9c): 71 gcells over by at most 2 tracks after 20 rounds; repair on it 146 nets, 228 buffers, 24 sized, 26 delay cells; 6 pins over 200 ps left; hold buffers 8.28%"
 rel3r,kemi_fre,5_2_route,n/a,n/a,n/a,0,2,n/a,"rel3 detailed route: 2 M3 spacing markers against VDD and VSS in the spine's north-west corner from iteration 20 to 42 at least; the stage fails on any left; no layout"
+exp6g,kemi_fre,5_1_grt,3.4,0,4.0,0,n/a,7591,"trial of 4edab05 (pins four tracks apart) from rel3's floorplan database and way views: packet pins across the spine's 80 um; repair passes 16 and 7 min; final route 0 gcells over; repair 165 nets, 285 buffers, 27 delay cells; 3 pins over 200 ps left; hold buffers 7.97%"

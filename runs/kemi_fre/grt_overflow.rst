@@ -84,6 +84,62 @@ only, whose report is missing exactly when it ends clear). The stage took 16 min
 over 200 ps on that route (worst place7993/A, 253.2 ps), for the routed
 ECO's slew step.
 
-Not done: the cause itself, the crowd of port buffers and delay cells at
-that corner, is not moved; ``grt_repair.tcl`` still runs 50 rounds for
-each reroute.
+The fix above let a route with overflow through; it did not remove the
+cause.
+
+Cause
+-----
+
+A density probe of rel3's databases (cell area in 6 x 4 um bins of the
+spine's top) showed where the crowd comes from. ``place_pins`` had put
+all packet pins into x = 310 to 350 um, the spine's west half, at the
+smallest spacing it was given (two tracks), next to the parser's input
+registers, which the first placement had put there. Each packet input has
+a port buffer and, at the tree, about two HB4xp67 delay cells: its
+minimum budget of 0 counts from the mean arrival, and with the derates
+the first register's clock at FF is about 50 ps later than that (a probe
+path: input external delay at 322.8 ps, capture clock at 369.9 ps, 49.8
+ps of hold slack after two delay cells). Hold repair puts each delay cell
+at its driver, under the pins. rel3 at ``4_cts``: rows at 94-104% over x
+= 312 to 348 um from y = 126 um to the top (12 um of rows), the spine's
+north-east quarter at 0-24%; at ``5_1_grt`` 1,060 delay cells in x = 310
+to 360 um above y = 124 um.
+
+Fix of the cause
+----------------
+
+``flow/kemi_fre/pins.tcl`` (4edab05): pins at least four tracks apart.
+Over the spine's 80.3 um that leaves 418 M5 and 313 M7 slots, and the
+about 600 pins of an edge fill 82% of them, so they reach across the whole
+spine. Trial exp6 (rel3's way views and floorplan database, scripts of
+4edab05, 7 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel3
+     - exp6
+   * - Packet pins, x span
+     - 310-350 um
+     - 310-391 um
+   * - Rows at 94% or more at ``4_cts``
+     - y = 126-138 um, x = 312-348 um
+     - y = 134-138 um, x = 312-360 um
+   * - Repair passes on global route
+     - 76 min (second pass)
+     - 16 min and 7 min
+   * - Final global route
+     - 71 gcells over after 20 rounds
+     - 0 over (M6 22.4%, M7 1.1%)
+   * - Final repair
+     - 146 nets, 228 buffers, 26 delay cells
+     - 165 nets, 285 buffers, 27 delay cells; 3 pins over 200 ps left
+       (worst 229.6 ps)
+   * - ``5_1_grt``
+     - setup -12.1 ps, hold +4.0 ps, 16 min
+     - setup +3.4 ps, hold +4.0 ps, hold buffers 7.97%, 8 min
+
+The top row still stands at about 100% over x = 312 to 360 um (the delay
+cells at their drivers), and ``grt_repair.tcl`` still runs 50 rounds for
+each reroute; neither was changed.
