@@ -13,29 +13,26 @@ Kemi-FRE interface document, and the figures below are derived in the
 Kemi-FRE plan.
 
 Figures from layout runs are kept in this one table so that they can be
-replaced after each release run. rel3 is the release run of 1.0: its way
-signed off, and its top has no layout (see the README). The top's figures
-below are rel1's, the last run whose views and flat clock report were
-made; later tops moved the whole clock about 70 ps later with the way's
-longer latency (mean arrival for the port budgets 501.8 ps at SS in rel2's
-third pass, 503.2 ps in trial t9).
+replaced after each release run. rel5 is the release run of 1.0 (commit
+4edab05); every figure below is from it.
 
 =========================================================  ==========================================  =====
 Figure                                                     Value                                       Run
 =========================================================  ==========================================  =====
-Spread of the eight tap arrivals                           5.9 ps at SS, 4.9 ps at FF                  rel1
-Insertion delay, ``clk`` pin to the latest register        522.5 ps at SS, 331.9 ps at FF              rel1
-Mean clock arrival at the ways' registers                  495.1 ps at SS, 313.5 ps at FF              rel1
-Mean clock arrival at the spine's registers                466.0 ps at SS, 286.5 ps at FF              rel1
-Skew at the registers                                      93.5 ps at SS, 62.0 ps at FF                rel1
-Mean arrival that the port budgets count from (sign-off)   433.1 ps at SS, 267.8 ps at FF              rel1
-Power, sustained workload at TT                            669.7 mW, 656.0 mW of it in the eight ways  rel1
-Static IR drop of the top (``make check-ir``)              1.36% on VDD, 1.16% on VSS                  rel1
-Static IR drop of a way (sign-off)                         0.18% on VDD, 0.16% on VSS                  rel3
+Spread of the eight tap arrivals                           5.4 ps at SS, 4.3 ps at FF                  rel5
+Insertion delay, ``clk`` pin to the latest register        528.6 ps at SS, 342.1 ps at FF              rel5
+Mean clock arrival at the ways' registers                  500.6 ps at SS, 317.9 ps at FF              rel5
+Mean clock arrival at the spine's registers                479.2 ps at SS, 295.2 ps at FF              rel5
+Skew at the registers                                      70.3 ps at SS, 60.3 ps at FF                rel5
+Mean arrival that the port budgets count from (sign-off)   445.9 ps at SS, 276.2 ps at FF              rel5
+Power, sustained workload at TT                            669.9 mW, 656.0 mW of it in the eight ways  rel5
+Static IR drop of the top (``make check-ir``)              1.39% on VDD, 1.12% on VSS                  rel5
+Static IR drop of a way (sign-off)                         0.18% on VDD, 0.16% on VSS                  rel5
 =========================================================  ==========================================  =====
 
 The ways' power is the 82.0 mW a way that the top's sign-off configuration
-gives each instance, from the way's own sign-off run (81.9 mW in rel1, rel2 and rel3).
+gives each instance, from the way's own sign-off run (81.9 mW in rel1,
+rel2, rel3 and rel5).
 
 Outline
 -------

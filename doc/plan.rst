@@ -287,7 +287,15 @@ die grows fails its sign-off.
 
 Pins. The packet pins (``s_axis_*``) sit on the north edge and the export
 pins (``m_axis_*``) on the south edge, both over the spine and so inside the
-middle third.
+middle third, on M5 and M7 at least four tracks apart. The spine's 80.3 um
+gives 418 M5 and 313 M7 slots at that pitch, and each edge's about 600 pins
+fill 82% of them, so they spread over the whole spine. Each packet input
+needs about 50 ps of delay at FF for hold (its minimum budget of 0 counts
+from the mean arrival, and the derates move the first register's clock
+later), which hold repair gives as about two HB4xp67 cells placed at the
+pin side; at two tracks the pins, their registers and those cells packed
+the spine's west 40 um and rel3's final global route overflowed there
+(record ``runs/kemi_fre/grt_overflow.rst``).
 ``clk`` sits at the middle of the north edge, with ``rst_n`` and
 ``s_axis_tready`` beside it.
 

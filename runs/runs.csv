@@ -52,3 +52,7 @@ rel3w,kemi_way,signoff,20.6,n/a,1.0,0,0,2955,"release run rel3 (make clean at b4
 rel3g,kemi_fre,5_1_grt,-12.1,n/a,4.0,71,n/a,7740,"rel3 final global route (187da9c): 71 gcells over by at most 2 tracks after 20 rounds; repair on it 146 nets, 228 buffers, 24 sized, 26 delay cells; 6 pins over 200 ps left; hold buffers 8.28%"
 rel3r,kemi_fre,5_2_route,n/a,n/a,n/a,0,2,n/a,"rel3 detailed route: 2 M3 spacing markers against VDD and VSS in the spine's north-west corner from iteration 20 to 42 at least; the stage fails on any left; no layout"
 exp6g,kemi_fre,5_1_grt,3.4,0,4.0,0,n/a,7591,"trial of 4edab05 (pins four tracks apart) from rel3's floorplan database and way views: packet pins across the spine's 80 um; repair passes 16 and 7 min; final route 0 gcells over; repair 165 nets, 285 buffers, 27 delay cells; 3 pins over 200 ps left; hold buffers 7.97%"
+rel5w,kemi_way,signoff,20.6,n/a,1.0,0,0,2955,"release run rel5 (make clean and make signoff at 4edab05, one invocation): SIGNOFF PASS 28 passed; --release SIGNOFF PASS 29 passed; worst slew 308.1 ps of 320; IR 0.182% VDD and 0.162% VSS; 81.9 mW; same figures as rel3"
+rel5g,kemi_fre,5_1_grt,3.4,0,4.0,0,n/a,7591,"rel5 final global route: 0 gcells over; repair 165 nets, 285 buffers, 27 delay cells; hold buffers 7.97%; same figures as trial exp6"
+rel5f,kemi_fre,6_final,12.8,0,3.2,0,0,7613,"rel5 flow's final report: detailed route clean; ECO 28 swaps; routed ECO 4 repeaters, 4 sized, delay cells for 367 endpoints, 51698 nets routed again, 0 violations; hold buffers 8.23%; top flow 1 h 37 min 47 s"
+rel5s,kemi_fre,signoff,7.5,n/a,3.2,0,0,7636,"rel5 top sign-off: SIGNOFF OPEN 28 passed, open ir (tool row 6.92%/6.09%); drc and lvs pass; worst slew 177.4 ps of 200; port skew 19.2 of 47.05 ps; 669.9 mW; wire 507172 um; --release SIGNOFF FAIL on ir alone, 29 passed; own checks: flat timing setup +7.5 hold +1.0, clock, scan, ir 1.39%/1.12%, targets pass"

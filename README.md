@@ -10,68 +10,65 @@ beat. It accepts one packet per cycle at 1.0625 GHz in ASAP7. The top level
 export packer) and eight copies of the hardened way partition `kemi_way`,
 each with 256 records in eight `fakeregfile_128x64` macros, 64 macros in all.
 
-![Routed top (trial t9): eight ways, the spine between W3 and W4, pins over the spine](runs/kemi_fre_routed.png)
+![Routed top (release run rel5): eight ways, the spine between W3 and W4, pins over the spine](runs/kemi_fre_routed.png)
 
-**Status at release 1.0 (run rel3): the way is signed off, the top is
-not.** `kemi_way` gave SIGNOFF PASS in rel3, which began as `make clean`
-and `make signoff` of commit b480653 and ended as `make signoff` at 187da9c
-in the same build folder (record `runs/kemi_fre/rel3_release.rst`). The
-top of rel3 has no layout: its detailed route stood at 2 M3 spacing
-markers (against VDD and VSS in the spine's north-west corner, where its
-final global route had overflowed) from the 20th iteration on. The same
-top scripts, run on rel2's database as trial t9, gave a clean route and a
-sign-off with setup +19.2 ps, hold +3.1 ps, worst slew 177.8 ps of 200 ps,
-DRC and LVS passing; that run failed only on a stale pending row, on the
-way's missing run in its folder and on recorded figures, and the `ir` tool
-row stays open (`runs/kemi_fre/t9_signoff_excerpt.txt`).
+**Status at release 1.0 (run rel5, commit 4edab05): the way is signed
+off; the top is not, with one tool row open and nothing else.** rel5 is one
+`make clean` and `make signoff` of a clean checkout of 4edab05, with no
+restart (record `runs/kemi_fre/rel5_release.rst`). `kemi_way` gave
+SIGNOFF PASS (28 passed) and, with `--release`, SIGNOFF PASS (29 passed).
+`kemi_fre` gave SIGNOFF OPEN: 28 checks passed, DRC and LVS among them,
+and only `ir` is open, as the tool row `kemi_fre:ir` in `signoff/pending`
+(the command feeds each way's current into one row of nodes; our own check
+`make check-ir` reads 1.39% against the top's 2.5%). With `--release`,
+where nothing may be open, the top gave SIGNOFF FAIL on `ir` alone (29
+passed).
+Every check of our own passed in rel5: scan, four-state, flat timing,
+clock, IR, targets and the views' model check.
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV derates and
-28 ps of setup uncertainty. Way figures come from the release run rel3.
-Top figures come from trial t9 (rel2's top redone from its repaired
-database with rel3's scripts, record `runs/kemi_fre/rel3_release.rst`)
-where the row says t9, and from rel1 (commit 6589645, top ECO at e433163)
-where the row names it. Run names refer to `runs/runs.csv` and the records
-under `runs/`.
+28 ps of setup uncertainty, all from the release run rel5 (commit 4edab05)
+unless the row names another run. Run names refer to `runs/runs.csv` and
+the records under `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | 1 packet per cycle | 1.0000 (1536 beats in 1536 cycles, every beat evicting) | bench `test=workload` |
-| Way sign-off | SIGNOFF PASS | PASS, 28 passed (rel3); `--release` PASS, 29 passed (rel2) | rel3, rel2 |
-| Way setup, hold | >= 0 at SS and FF | +20.6 ps, +1.0 ps (rel2: +12.3, +5.0 from the same scripts) | rel3 |
-| Way slew | 320 ps (kit) | 308.1 ps at SS (rel1: 377.5 ps) | rel3 |
-| Way static IR drop | 0.5% | 0.182% VDD, 0.162% VSS (1.27 mV) | rel3 |
-| Way power | (reported) | 81.9 mW at TT | rel3 |
-| Top sign-off | SIGNOFF PASS | not reached: rel3's route left 2 markers; t9: 26 passed, no layout miss (see status) | rel3, t9 |
-| Top setup, hold | >= 0 at SS and FF | +19.2 ps (SS), +3.1 ps (FF) | t9 |
-| Top slew | 200 ps (SDC) | 177.8 ps at SS (rel2, third pass: 283.3 ps) | t9 |
-| Top clock | tree built, port registers near the mean | passes; mean arrival 503.2 ps at SS, port skew 37.6 ps of 47.05 ps | t9 |
-| Top DRC, LVS | clean | pass | t9 |
-| Top static IR drop | 2.5% | sign-off 6.92% VDD, 6.09% VSS (tool row); own check 1.36% VDD, 1.16% VSS (`make check-ir`) | rel1 |
-| Static IR drop, both levels | 3% a rail | VDD 0.18% + 1.36% = 1.54%, VSS 0.16% + 1.16% = 1.32% (way sign-off plus our check of the top) | rel3 (way), rel1 (top) |
-| Top power | (reported) | 670.2 mW at TT | t9 |
-| Flat timing, both levels' netlists | >= 0 | setup +20.0 ps (func, SS), hold +3.4 ps (FF); into the ways setup >= 42.9 ps, hold >= 24.2 ps (check of 2d4e0f0 on rel1's data) | rel1 |
-| Utilization per way at floorplan | 54% | 53.96% (67.716 x 136.620 um die) | rel1 |
-| Channels between ways | at most 12 um | 10.812 um | rel1 |
-| Strip outline | 5:1, die 99,137.1 um2 | 702.054 x 141.210 um (4.97:1, 99,137 um2) | rel1 |
-| SLVT share of cells | at most 32% | 4.24% over both levels (top 2,918 of 48,751 cells, each way 719 of 19,467) | rel1 |
-| Hold buffers | under 10% of cell area | way 4.90%, top 8.04%, both levels 5.66% (rel1); top 8.69% in the flow's final report of t9 | rel1, t9 |
-| H-tree tap arrivals | within 20 ps | 5.9 ps at SS, 4.9 ps at FF (both levels flat, extracted) | rel1 |
-| Clock insertion, skew at flops | 595 ps, 100 ps | 522.5 ps at SS; 93.5 ps at SS, 62.0 ps at FF | rel1 |
-| Spine against the ways' mean arrival | (tracked) | spine 29.1 ps early at SS and 27.0 ps at FF (tr7: 16.4 and 35.1 ps) | rel1 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels (way: 100% lines and branches, mutants 96.7%, control 90%) | rel2 |
+| Way sign-off | SIGNOFF PASS | PASS, 28 passed; `--release` PASS, 29 passed | rel5 |
+| Way setup, hold | >= 0 at SS and FF | +20.6 ps, +1.0 ps (rel3 the same; rel2 +12.3, +5.0 from the same files) | rel5 |
+| Way slew | 320 ps (kit) | 308.1 ps at SS | rel5 |
+| Way static IR drop | 0.5% | 0.182% VDD, 0.162% VSS (1.27 mV) | rel5 |
+| Way power | (reported) | 81.9 mW at TT | rel5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open: `ir` (tool row); `--release` FAIL on `ir` alone, 29 passed | rel5 |
+| Top setup, hold | >= 0 at SS and FF | +7.5 ps (SS), +3.2 ps (FF) | rel5 |
+| Top slew | 200 ps (SDC) | 177.4 ps at SS | rel5 |
+| Top clock | tree built, port registers near the mean | passes; mean arrival 445.9 ps at SS, port skew 19.2 ps of 47.05 ps, clock slew 24.6 ps of 60 ps | rel5 |
+| Top DRC, LVS | clean | pass (DRC on 213 of 1,065 windows, as the command draws them) | rel5 |
+| Top static IR drop | 2.5% | sign-off 6.92% VDD, 6.09% VSS (tool row); own check 1.39% VDD, 1.12% VSS (`make check-ir`) | rel5 |
+| Static IR drop, both levels | 3% a rail | VDD 0.18% + 1.39% = 1.57%, VSS 0.16% + 1.12% = 1.28% (way sign-off plus our check of the top) | rel5 |
+| Top power | (reported) | 669.9 mW at TT | rel5 |
+| Flat timing, both levels' netlists | >= 0 | setup +7.5 ps (func, SS), hold +1.0 ps (FF); through the ways' pins setup +56.4 ps, hold +26.4 ps | rel5 |
+| Utilization per way at floorplan | 54% | 53.96% (67.716 x 136.620 um die) | rel5 |
+| Channels between ways | at most 12 um | 10.812 um | rel5 |
+| Strip outline | 5:1, die 99,137.1 um2 | 702.054 x 141.210 um (4.97:1, 99,137 um2) | rel5 |
+| SLVT share of cells | at most 32% | 4.20% over both levels (top 2,907 of 49,171 cells, each way 713 of 19,472) | rel5 |
+| Hold buffers | under 10% of cell area | way 4.89%, top 8.21%, both levels 5.70% | rel5 |
+| H-tree tap arrivals | within 20 ps | 5.4 ps at SS, 4.3 ps at FF (both levels flat, extracted) | rel5 |
+| Clock insertion, skew at flops | 595 ps, 100 ps | 528.6 ps at SS; 70.3 ps at SS, 60.3 ps at FF | rel5 |
+| Spine against the ways' mean arrival | (tracked) | spine 21.4 ps early at SS and 22.7 ps at FF (rel1: 29.1 and 27.0 ps) | rel5 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels | rel5 |
 
 ## Release 1.0
 
-Release 1.0 is the run rel3: `make clean` at commit b480653, ended by
-`make signoff` at 187da9c in the same build folder after three restarts,
-each before the stages that read the changed files (record
-`runs/kemi_fre/rel3_release.rst`, step table
-`runs/kemi_fre/rel3_summary.txt`). It is not signed off: the way is, the
-top is not (see the status above). rel1 (commit 6589645, record
-`runs/kemi_fre/rel1_release.rst`) is the last run whose hand-off views were
-built and checked.
+Release 1.0 is the run rel5: `make clean` and `SIGNOFF_RECORD=1 make
+signoff` on a clean checkout of commit 4edab05, in one invocation (record
+`runs/kemi_fre/rel5_release.rst`, step table
+`runs/kemi_fre/rel5_summary.txt`, sign-off lines
+`runs/kemi_fre/rel5_signoff_excerpt.txt`), then `signoff run --release` on
+both levels. The way is signed off; the top is open on the `ir` tool row
+only (see the status above).
 The hand-off items are built by `make signoff` (step `views`) or on their
 own by `make views`, into `build/views/`:
 
@@ -93,7 +90,7 @@ register file's typical-only Liberty, so every figure through a register
 file is an estimate. The H-tree script is `flow/kemi_fre/htree.tcl`, with
 the spine's balance in `flow/kemi_fre/cts.tcl` (plan, H-tree script), and
 the release run's tap arrivals and neighbor hold are in
-`runs/kemi_fre/rel1_clock.txt`. Chip integration is described in
+`runs/kemi_fre/rel5_clock.txt`. Chip integration is described in
 `doc/integration.rst`.
 
 ## RTL freeze
@@ -129,27 +126,26 @@ data and writes the hand-off views. Every step runs even when an earlier one
 has failed. Later steps never remake the way's final database, so a failed
 way flow is not run a second time.
 
-| Step | Runs | Time in rel1 |
+| Step | Runs | Time in rel5 |
 |---|---|---|
-| `way_flow` | `make way-final`, synthesis to `build/kemi_way/6_final.gds` | 30 min 46 s |
-| `way_signoff` | `signoff run signoff/kemi_way.toml --out build/signoff/kemi_way` | 6 min 5 s |
-| `way_views` | `make build/views/kemi_way_views.done`, the routed way's LEF and SS, TT and FF Liberty in `build/views`, written only when older than the way's final data | 40 s |
-| `top_flow` | `make top-final`, synthesis to `build/kemi_fre/6_final.gds` with the ways merged | 1 h 4 min to the routed ECO, 18 min 30 s from it after the mend |
-| `top_signoff` | `signoff run signoff/kemi_fre.toml --out build/signoff/kemi_fre` | 28 min 20 s (drc 28 min of it) |
-| `scan` | `make check-scan`, scan shift through every chain of both final netlists | 2 min 1 s |
-| `four_state` | `make check-four-state`, the Icarus run in which no control output may be unknown after reset | 3 s |
-| `flat_timing` | `make check-flat-timing`, both levels flat in OpenSTA with sign-off's netlists and parasitics | 3 min 4 s |
-| `clock` | `make check-clock`, tap arrivals, insertion, skew and neighbor hold of the final top at SS and FF | 4 min 2 s |
-| `ir` | `make check-ir`, the top's static drop with each way's current spread along its supply pins | 1 min 43 s |
-| `targets` | `make check-targets`, utilization, channels, SLVT share and hold buffers | 9 s |
-| `views` | `make views check-views`, the hand-off views and the comparison of each model with its netlist | 7 min 18 s |
+| `way_flow` | `make way-final`, synthesis to `build/kemi_way/6_final.gds` | 32 min 44 s |
+| `way_signoff` | `signoff run signoff/kemi_way.toml --out build/signoff/kemi_way` | 6 min 3 s |
+| `way_views` | `make build/views/kemi_way_views.done`, the routed way's LEF and SS, TT and FF Liberty in `build/views`, written only when older than the way's final data | 39 s |
+| `top_flow` | `make top-final`, synthesis to `build/kemi_fre/6_final.gds` with the ways merged | 1 h 37 min 47 s |
+| `top_signoff` | `signoff run signoff/kemi_fre.toml --out build/signoff/kemi_fre` | 31 min (drc ended last, at 30 min 52 s) |
+| `scan` | `make check-scan`, scan shift through every chain of both final netlists | 2 min 26 s |
+| `four_state` | `make check-four-state`, the Icarus run in which no control output may be unknown after reset | 2 s |
+| `flat_timing` | `make check-flat-timing`, both levels flat in OpenSTA with sign-off's netlists and parasitics | 4 min 31 s |
+| `clock` | `make check-clock`, tap arrivals, insertion, skew and neighbor hold of the final top at SS and FF | 5 min 59 s |
+| `ir` | `make check-ir`, the top's static drop with each way's current spread along its supply pins | 2 min 24 s |
+| `targets` | `make check-targets`, utilization, channels, SLVT share and hold buffers | 15 s |
+| `views` | `make views check-views`, the hand-off views and the comparison of each model with its netlist | 9 min 18 s |
 
-rel1 ran for about 2 h 50 min of steps in all, in two passes (record
-`runs/kemi_fre/rel1_release.rst`, summary `runs/kemi_fre/rel1_summary.txt`).
-In rel3 the way's flow took 34 min 16 s and its sign-off about 6 min; the
-top's second repair pass took 76 min on a route with overflow, its final
-global route 16 min and its detailed route over 50 min
-(`runs/kemi_fre/rel3_summary.txt`).
+rel5 ran for 3 h 13 min of steps in one invocation, with the top's flow
+and sign-off running beside other work on the machine (record
+`runs/kemi_fre/rel5_release.rst`, summary `runs/kemi_fre/rel5_summary.txt`);
+`make signoff` then exits non-zero, since the top's step is open. The
+top's flow runs its OpenROAD stages at 8 threads.
 
 Each step leaves its log and a one-line result in `build/signoff_summary/`,
 and the run ends with a table of step, verdict and time, which is also kept
@@ -170,46 +166,43 @@ runs some of the steps, for example `make signoff SIGNOFF_STEPS="scan targets"`.
 
 ## Open items and known weaknesses
 
-- The top is not signed off. rel3's detailed route kept 2 M3 spacing
-  markers against the supply rails in the spine's north-west corner, under
-  the packet pins, where the port buffers and their delay cells crowd (587
-  cells in about 12 x 10 um, 335 of them delay cells) and the final global
-  route had 71 gcells over capacity (record `runs/kemi_fre/grt_overflow.rst`).
-  The cause is not mended: spreading that corner (port buffers into the die
-  margin, or delay cells kept out of it) is the next step.
-- The way's flow gives other figures from one clean run to the next with
-  unchanged files (rel2: setup +12.3, hold +5.0 ps; rel3: +20.6, +1.0 ps),
-  and the top follows its views; the cause was not traced. The top's stages
-  repeated byte for byte within rel3.
+- The top is not signed off: the sign-off's IR run feeds each way's
+  current into one row of nodes at the middle of its supply pins and reads
+  6.92% on VDD and 6.09% on VSS (rel5, as in tr7 and rel1, under signoff
+  1.6d). That row is open as a tool row in `signoff/pending`, and
+  `make check-ir` stands in for it: 1.39% and 1.12% in rel5 (record
+  `runs/kemi_fre/ir_top_grid.rst`, with the resistances of both, which are
+  the same). Our check spreads the current evenly along the pins, which is
+  closer to the way's cells but still not their placement.
+- rel2's way came out of the same files with other figures (setup +12.3,
+  hold +5.0 ps) than rel3's and rel5's (+20.6, +1.0 ps, equal to each
+  other); the cause was not traced. The top's stages repeated: rel5's top
+  matched the trial exp6 at every stage.
+- The spine's top row under the packet pins still stands at about 100% of
+  its area over x = 312 to 360 um, since hold repair places each input's
+  delay cells at their driver (record `runs/kemi_fre/grt_overflow.rst`);
+  rel5's final global route had no overflow and its detailed route was
+  clean.
 - The final global route lets up to 100 gcells over capacity by at most 2
   tracks stand for the detailed router, and its check reads a missing
   congestion report as no overflow. That holds for the full route, whose
   report is missing exactly when it ends clear; whether the incremental
   route writes one at all was not checked.
-- The routed ECO now routes every signal net again from its guides (25
-  minutes in t9), since routing only the changed nets stopped on DRT-1231
+- The routed ECO routes every signal net again from its guides (25 min 21 s
+  in rel5), since routing only the changed nets stopped on DRT-1231
   (record `runs/kemi_fre/eco_pin_access.rst`).
-- The second repair pass (`grt_repair.tcl`) still runs 50 FastRoute rounds
-  for each repeater's reroute; on a route with overflow that took 76 min in
-  rel3.
-- The hand-off views, the flat check, the clock report, scan, IR and
-  targets checks were last run on rel1's layout.
-- The sign-off's IR run feeds each way's current into one row of nodes at the
-  middle of its supply pins and reads 6.92%. That row is open as a tool row
-  in `signoff/pending` (tried again under signoff 1.6d on rel1's layout: the
-  same figures), and `make check-ir` stands in for it (record
-  `runs/kemi_fre/ir_top_grid.rst`, with the resistances of both, which are
-  the same). Our check spreads the current evenly along the pins, which is
-  closer to the way's cells but still not their placement.
-- The spine tracks the ways across corners, but in rel1 it sat about 28 ps
-  early at both (record `runs/kemi_fre/spine_balance.rst`): the tree aims at
-  the middle of the way's latency span in its views, not at the ways'
-  registers' mean arrival. Skew at the flops read 93.5 ps at SS against the
-  limit of 100 ps in rel1.
+- The repair passes on global route (`grt_repair.tcl`) run 50 FastRoute
+  rounds for each repeater's reroute; on rel5's routes, without overflow,
+  they took 15 and 7 min, and 76 min on rel3's route with overflow.
+- The spine tracks the ways across corners, but sits about 22 ps early at
+  both in rel5 (21.4 ps at SS, 22.7 ps at FF; record
+  `runs/kemi_fre/spine_balance.rst`): the tree aims at the middle of the
+  way's latency span in its views, not at the ways' registers' mean
+  arrival. Skew at the flops read 70.3 ps at SS against the limit of 100
+  ps.
 - A register that met setup at placement can miss it after routing; the
-  routed ECO now delays its clock by the tree's rule (record
-  `runs/kemi_fre/late_port_registers.rst`). In rel2 `u_parser.input_ipv4`
-  had room for one stage only, by the port skew limit.
+  routed ECO then delays its clock by the tree's rule (record
+  `runs/kemi_fre/late_port_registers.rst`).
 - The way's Liberty views list VDD and VSS as signal input pins, not as
   `pg_pin` groups.
 
