@@ -47,8 +47,10 @@ packets enter on the north edge and frames leave on the south edge.
 Pins
 ----
 
-Every signal pin sits over the spine, on the north or the south edge, at
-least two tracks from its neighbour.
+Every signal pin sits over the spine, on the north or the south edge. The
+packet, frame and scan pins stand at least four tracks from their
+neighbours on M5 and M7 and spread over the spine's whole width; ``clk``,
+``rst_n`` and ``s_axis_tready`` stand eight tracks apart on M7.
 
 .. list-table::
    :header-rows: 1

@@ -140,6 +140,10 @@ spine. Trial exp6 (rel3's way views and floorplan database, scripts of
      - setup -12.1 ps, hold +4.0 ps, 16 min
      - setup +3.4 ps, hold +4.0 ps, hold buffers 7.97%, 8 min
 
+The release run rel5 (make clean at 4edab05) repeated exp6's figures at
+every stage: final route 0 gcells over, detailed route clean, sign-off
+with setup +7.5 ps and hold +3.2 ps (record ``runs/kemi_fre/rel5_release.rst``).
+
 The top row still stands at about 100% over x = 312 to 360 um (the delay
 cells at their drivers), and ``grt_repair.tcl`` still runs 50 rounds for
 each reroute; neither was changed.
