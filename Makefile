@@ -9,7 +9,7 @@ PYTHON ?= python3
 sdc_search = ( for log in $(1); do [ -s $$log ] || { echo "$$log is missing or empty"; exit 1; }; done; \
                grep -E 'STA-[0-9]+\].* not found' $(1); [ $$? -eq 1 ] )
 
-.PHONY: all ci cases bench model signoff-early signoff function clean
+.PHONY: all ci cases bench model signoff-early signoff function clean release-check
 
 all: ci
 
@@ -35,6 +35,19 @@ ci:
 signoff:
 	bash scripts/signoff_steps.sh $(SIGNOFF_STEPS)
 
+# Release bars of both levels and of the ECO, after make signoff. Each run
+# is a whole sign-off in a folder of its own; the verdicts are printed at
+# the end, and any but PASS fails the target.
+RELEASE_CONFIGS := kemi_way kemi_fre kemi_fre_eco
+
+release-check:
+	@failed=0; for name in $(RELEASE_CONFIGS); do \
+	  rm -f build/signoff_release/$$name/report.json; \
+	  signoff run signoff/$$name.toml --release -j $${SIGNOFF_JOBS:-8} --out build/signoff_release/$$name \
+	    > build/signoff_release.$$name.log 2>&1 || failed=1; \
+	  echo "$$name: $$(tail -n 1 build/signoff_release.$$name.log)"; \
+	done; [ $$failed = 0 ]
+
 -include flow/kemi_way/way.mk
 -include flow/kemi_fre/top.mk
 -include flow/views/views.mk
@@ -44,4 +57,4 @@ signoff:
 
 clean:
 	rm -rf build/kemi_way build/kemi_fre build/eco build/views build/signoff_ci build/signoff build/checks \
-	  build/signoff_summary
+	  build/signoff_summary build/signoff_release build/checks_eco

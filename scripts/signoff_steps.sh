@@ -1,12 +1,15 @@
 #!/usr/bin/env bash
-# Full sign-off of kemi_way and kemi_fre, started by 'make signoff'
+# Full sign-off of kemi_way, kemi_fre (release 1.0.1) and the release 1.1
+# ECO on kemi_fre's routed database, started by 'make signoff'
 set -u
 cd "$(dirname "$0")/.."
 
 summary=${SIGNOFF_SUMMARY:-build/signoff_summary}
 export SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff}
 
-all_steps=(way_flow way_signoff way_views top_flow top_signoff scan four_state flat_timing clock ir targets views)
+all_steps=(way_flow way_signoff way_views top_flow top_signoff scan four_state flat_timing clock ir targets views
+           eco_source eco_flow eco_signoff eco_scan eco_four_state eco_flat_timing eco_clock eco_ir eco_targets
+           eco_views)
 if [ $# -eq 0 ]; then
   steps=("${all_steps[@]}")
 else
@@ -81,6 +84,12 @@ signoff_step() {
 # flow then costs its run time once, and the views and the top stop at the
 # missing files. The top's own view rules get the routed way for the same
 # reason, instead of writing views of the placed way.
+eco_keep="-o build/kemi_fre/6_final.odb -o build/kemi_fre/6_final.gds -o build/kemi_fre/1_synth.v
+          -o build/kemi_fre/handoff/kemi_fre_SS.spef -o build/kemi_fre/handoff/kemi_fre_FF.spef
+          -o build/kemi_way/6_final.odb -o build/kemi_way/6_final.gds -o build/views/kemi_way.lef"
+eco_checks=(CHECKS=build/checks_eco CHECK_TOP_NAME=kemi_fre_eco CHECK_TOP_ODB=build/eco/6_final.odb
+            FOUR_STATE_DESIGN=build/eco/kemi_fre_eco.json)
+
 run_step() {
   case $1 in
     way_flow)
@@ -114,6 +123,20 @@ run_step() {
       check_step targets make check-targets ;;
     views)
       check_step views make views check-views ;;
+    # Release 1.1: the patched copy, the layout ECO on the released top's
+    # routed database (which make is told not to remake), its sign-off, our
+    # own checks on its layout and the top's hand-off views from it
+    eco_source)
+      step eco_source make eco-source ;;
+    eco_flow)
+      step eco_flow make eco-final $eco_keep ;;
+    eco_signoff)
+      signoff_step eco_signoff signoff/kemi_fre_eco.toml "$SIGNOFF_OUT/kemi_fre_eco" eco_flow ;;
+    eco_scan | eco_four_state | eco_flat_timing | eco_clock | eco_ir | eco_targets)
+      local check=${1#eco_}
+      check_step "$1" make "check-${check//_/-}" "${eco_checks[@]}" ;;
+    eco_views)
+      check_step eco_views make eco-views eco-check-views ;;
   esac
 }
 

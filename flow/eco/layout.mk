@@ -91,3 +91,17 @@ $(ECO_BUILD)/routed.png: $(ECO_BUILD)/6_final.odb flow/kemi_fre/image.tcl
 	  openroad -threads $(ECO_THREADS) -no_init -no_splash -gui flow/kemi_fre/image.tcl > $(ECO_BUILD)/logs/routed_image.log 2>&1
 
 eco-final: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/routed.png $(ECO_BUILD)/reports/released.setup.rpt
+
+# Release 1.1's hand-off views: the top's from the ECO's final data, the
+# way's as released. They are the released views' rules with another
+# folder and final data.
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_VIEW_VARS := HANDOFF_VIEWS=$(ECO_VIEWS) VIEW_TOP_FINAL=$(abspath $(ECO_BUILD))
+
+.PHONY: eco-views eco-check-views
+
+eco-views:
+	$(MAKE) views $(ECO_VIEW_VARS)
+
+eco-check-views:
+	$(MAKE) check-views $(ECO_VIEW_VARS)
