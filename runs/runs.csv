@@ -69,3 +69,8 @@ eco3f,kemi_fre,eco 6_final,12.8,0,3.2,n/a,0,7618,"trial 3: make eco-source, then
 eco3s,kemi_fre,signoff,7.6,n/a,3.2,n/a,n/a,7642,"trial 3 with signoff/kemi_fre_eco.toml as committed (empty frozen.except), --only logic,timing,layout: SIGNOFF FAIL on frozen (the 37 removed cells) and ir, 18 passed; same figures as trial 2"
 rel6f,kemi_fre,6_final,14.2,0,2.6,0,0,7621,"release run rel6 top flow (2 h 20 min 52 s): final global route 0 gcells over by the marker count; detailed route clean at iteration 5; ECO 12 swaps; routed ECO 166 hold endpoints, 4 repeaters, 8 sized, 51903 nets routed again, 0 violations"
 rel6s,kemi_fre,signoff,8.4,n/a,2.6,0,0,7621,"rel6 top sign-off: SIGNOFF OPEN 28 passed, open ir (tool row 6.92%/6.09%); drc and lvs pass; worst slew 180.7 ps of 200; port skew 23.3 of 47.05 ps around 484.2 ps; 669.8 mW; own checks by hand on its data pass (flat +8.4/+2.6, clock, scan, ir 1.34%/1.19%, targets, views); run stopped in its own check steps by the landing"
+eco7f,kemi_fre,eco 6_final,16.2,0,2.6,n/a,0,7602,"ECO of release 1.1 on rel6's top (the release top; rel7's differs only by its build path), commit 5c1fe2e, 4 threads: 6 endpoints changed, 93 cells copied and 1 buffer, 43 removed, 0 moved, 14 SLVT swaps; 207 nets routed again, clean in 22 min 11 s with no DRT-1231; worst of the six endpoints setup 16.2 ps SS, hold 16.1 ps FF; hold buffers 8.08%; patch to picture 42 min"
+eco7s,kemi_fre,signoff,12.0,n/a,2.6,n/a,0,7626,"eco7 sign-off with signoff/kemi_fre_eco.toml at 427f0d8: SIGNOFF FAIL, 28 passed, ir open (tool row 6.92%/6.09%), goals fail on nets_rerouted 306 of 300 (56 neighbour nets moved by the router); frozen passes with 43 listed; drc, lvs, equiv, rtl pass; worst slew 180.7 ps; port skew 23.4 ps; 669.9 mW; own checks and views pass"
+rel7w,kemi_way,signoff,12.3,n/a,5.0,0,0,2962,"release run rel7 of 1.0.1 (fresh clone of 5c1fe2e, make clean, SIGNOFF_RECORD=1 make signoff, make views, one command line): every way file equal to rel6's and rel6b's; way flow 53 min 41 s; SIGNOFF PASS 28, --release PASS 29"
+rel7f,kemi_fre,6_final,14.2,0,2.6,0,0,7621,"rel7 top flow (2 h 19 min 34 s): every stage file equal to rel6's but for one path string in the databases (the views folder); DEF, GDS and netlist equal"
+rel7s,kemi_fre,signoff,8.4,n/a,2.6,0,0,7621,"rel7 top sign-off (37 min 41 s): SIGNOFF OPEN 28 passed, open ir (tool row 6.92%/6.09%); drc and lvs pass; worst slew 180.7 ps; port skew 23.3 ps; 669.8 mW; own checks pass in the run (flat +8.4/+2.6, clock, scan, four-state, ir 1.34%/1.19%, targets)"

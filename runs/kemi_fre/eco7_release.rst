@@ -30,6 +30,18 @@ The stages' logs are the same line for line. The cell names of the
 released top, and so the ECO's list of swept cells, are the same for
 both.
 
+The same stages on rel7's top (eco7b)
+-------------------------------------
+
+eco7b ran ``make signoff SIGNOFF_STEPS="eco_source eco_flow"`` in a fresh
+clone of commit 7a95a4a whose ``build/kemi_fre``, ``build/kemi_way`` and
+``build/views`` were links to rel7's folders, 12:46 to 13:53 (4 threads
+on four cores beside rel7's sign-off). Its patch report, placed cells,
+rerouted nets and swaps are eco7's, and so are its final DEF
+(43828d91), netlist (572ae13e) and GDS (fb0baf90), byte for byte; its
+databases differ from eco7's in one byte, the build path. The sign-off
+and own checks below ran on eco7's layout.
+
 What the stages did
 -------------------
 
@@ -172,6 +184,10 @@ unchanged). On rel5 the same stages gave 279. The goal of 300 stays, and
 the miss is the row ``kemi_fre_eco:goals:nets_rerouted`` of
 ``signoff/pending``; the ECO's route does not yet keep unchanged nets'
 wires.
+
+``make release-check RELEASE_CONFIGS=kemi_fre_eco`` (``signoff run
+--release``, where nothing may be open), 11:31 to 12:24: SIGNOFF FAIL, 29
+passed, failed ``ir`` and ``goals``.
 
 Our own checks on the ECO's layout
 ----------------------------------
