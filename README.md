@@ -10,72 +10,65 @@ beat. It accepts one packet per cycle at 1.0625 GHz in ASAP7. The top level
 export packer) and eight copies of the hardened way partition `kemi_way`,
 each with 256 records in eight `fakeregfile_128x64` macros, 64 macros in all.
 
-![Routed top (release run rel5): eight ways, the spine between W3 and W4, pins over the spine](runs/kemi_fre_routed.png)
+![Routed top (release run rel7): eight ways, the spine between W3 and W4, pins over the spine](runs/kemi_fre_routed.png)
 
-**Status at release 1.0 (run rel5, commit 4edab05): the way is signed
-off; the top is not, with one tool row open and nothing else.** rel5 is one
-`make clean` and `make signoff` of a clean checkout of 4edab05, with no
-restart (record `runs/kemi_fre/rel5_release.rst`). `kemi_way` gave
-SIGNOFF PASS (28 passed) and, with `--release`, SIGNOFF PASS (29 passed).
-`kemi_fre` gave SIGNOFF OPEN: 28 checks passed, DRC and LVS among them,
-and only `ir` is open, as the tool row `kemi_fre:ir` in `signoff/pending`
-(the command feeds each way's current into one row of nodes; our own check
-`make check-ir` reads 1.39% against the top's 2.5%). With `--release`,
-where nothing may be open, the top gave SIGNOFF FAIL on `ir` alone (29
-passed).
-Every check of our own passed in rel5: scan, four-state, flat timing,
-clock, IR, targets and the views' model check.
+**Status at release 1.0.1 (run rel7, commit 5c1fe2e): the way is signed
+off; the top is not, with one tool row open and nothing else.** rel7 is
+one `make clean`, `SIGNOFF_RECORD=1 make signoff` and `make views` on a
+fresh clone of 5c1fe2e, with no restart (record
+`runs/kemi_fre/rel7_release.rst`). `kemi_way` gave SIGNOFF PASS (28
+passed) and, with `--release`, SIGNOFF PASS (29 passed). `kemi_fre` gave
+SIGNOFF OPEN: 28 checks passed, DRC and LVS among them, and only `ir` is
+open, as the tool row `kemi_fre:ir` in `signoff/pending` (the command
+feeds each way's current into one row of nodes; our own check `make
+check-ir` reads 1.34% against the top's 2.5%). With `--release`, where
+nothing may be open, the top gave SIGNOFF FAIL on `ir` alone (29 passed).
+Every check of our own passed as a step of rel7: scan, four-state, flat
+timing (setup +8.4 ps, hold +2.6 ps), clock, IR, targets and the views'
+model check.
+Every stage file of the way is the same, byte for byte, as in rel6 and
+in the second clone rel6b, and the top's differ from rel6's only in one
+path string in its databases.
 
-**Release 1.0.1 is not finished.** Its run rel6 (a fresh clone of add5ce8,
-`make clean`, `make signoff`, `make views`) rebuilt and signed off the way
-(SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed), and a second
-clone, rel6b, rebuilt the way with the same file at every stage, GDS
-included. Its top flow ended clean (flow setup +14.2 ps, hold +2.6 ps),
-and its sign-off gave SIGNOFF OPEN with 28 passed and only the `ir` tool
-row open (setup +8.4 ps, hold +2.6 ps, DRC and LVS pass). The run's own
-check steps had only started when
-this checkout was last committed, so the same scripts were run by hand on
-its data: scan, four-state, flat timing (setup +8.4 ps, hold +2.6 ps),
-clock (spine 3.6 ps before the ways at SS), IR (1.34% and 1.19%) and
-targets passed, and `make views check-views` wrote the views and passed (record `runs/kemi_fre/rel6_release.rst`). The
-figures below stay rel5's until a release run of 1.0.1 ends in one
-invocation. Release
-1.1, the functional ECO for the 0x9100 tag, has run as a trial on a copy
-of rel5 only (see Release 1.1 below).
+**Release 1.1 (the 0x9100 tag ECO) is not signed off**: the ECO's
+sign-off (run eco7) passed 28 checks, DRC and LVS among them, with `ir`
+open on its tool row, and failed its own goal on rerouted nets (306 of
+300); see Release 1.1 below.
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV derates and
-28 ps of setup uncertainty, all from the release run rel5 (commit 4edab05)
-unless the row names another run. Run names refer to `runs/runs.csv` and
-the records under `runs/`.
+28 ps of setup uncertainty, all from the release run rel7 of 1.0.1 (commit
+5c1fe2e) unless the row names another run. Run names refer to
+`runs/runs.csv` and the records under `runs/`; rel5 is release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | 1 packet per cycle | 1.0000 (1536 beats in 1536 cycles, every beat evicting) | bench `test=workload` |
-| Way sign-off | SIGNOFF PASS | PASS, 28 passed; `--release` PASS, 29 passed | rel5 |
-| Way setup, hold | >= 0 at SS and FF | +20.6 ps, +1.0 ps (rel3 the same; rel2 +12.3, +5.0 from the same files) | rel5 |
-| Way slew | 320 ps (kit) | 308.1 ps at SS | rel5 |
-| Way static IR drop | 0.5% | 0.182% VDD, 0.162% VSS (1.27 mV) | rel5 |
-| Way power | (reported) | 81.9 mW at TT | rel5 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open: `ir` (tool row); `--release` FAIL on `ir` alone, 29 passed | rel5 |
-| Top setup, hold | >= 0 at SS and FF | +7.5 ps (SS), +3.2 ps (FF) | rel5 |
-| Top slew | 200 ps (SDC) | 177.4 ps at SS | rel5 |
-| Top clock | tree built, port registers near the mean | passes; mean arrival 445.9 ps at SS, port skew 19.2 ps of 47.05 ps, clock slew 24.6 ps of 60 ps | rel5 |
-| Top DRC, LVS | clean | pass (DRC on 213 of 1,065 windows, as the command draws them) | rel5 |
-| Top static IR drop | 2.5% | sign-off 6.92% VDD, 6.09% VSS (tool row); own check 1.39% VDD, 1.12% VSS (`make check-ir`) | rel5 |
-| Static IR drop, both levels | 3% a rail | VDD 0.18% + 1.39% = 1.57%, VSS 0.16% + 1.12% = 1.28% (way sign-off plus our check of the top) | rel5 |
-| Top power | (reported) | 669.9 mW at TT | rel5 |
-| Flat timing, both levels' netlists | >= 0 | setup +7.5 ps (func, SS), hold +1.0 ps (FF); through the ways' pins setup +56.4 ps, hold +26.4 ps | rel5 |
-| Utilization per way at floorplan | 54% | 53.96% (67.716 x 136.620 um die) | rel5 |
-| Channels between ways | at most 12 um | 10.812 um | rel5 |
-| Strip outline | 5:1, die 99,137.1 um2 | 702.054 x 141.210 um (4.97:1, 99,137 um2) | rel5 |
-| SLVT share of cells | at most 32% | 4.20% over both levels (top 2,907 of 49,171 cells, each way 713 of 19,472) | rel5 |
-| Hold buffers | under 10% of cell area | way 4.89%, top 8.21%, both levels 5.70% | rel5 |
-| H-tree tap arrivals | within 20 ps | 5.4 ps at SS, 4.3 ps at FF (both levels flat, extracted) | rel5 |
-| Clock insertion, skew at flops | 595 ps, 100 ps | 528.6 ps at SS; 70.3 ps at SS, 60.3 ps at FF | rel5 |
-| Spine against the ways' mean arrival | (tracked) | spine 21.4 ps early at SS and 22.7 ps at FF (rel1: 29.1 and 27.0 ps) | rel5 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels | rel5 |
+| Way sign-off | SIGNOFF PASS | PASS, 28 passed; `--release` PASS, 29 passed | rel7 |
+| Way setup, hold | >= 0 at SS and FF | +12.3 ps, +5.0 ps (rel6 and rel3 the same; rel5 +20.6, +1.0 before the mirroring fix) | rel7 |
+| Way slew | 320 ps (kit) | 300.9 ps at SS | rel7 |
+| Way static IR drop | 0.5% | 0.183% VDD, 0.162% VSS (1.28 mV) | rel7 |
+| Way power | (reported) | 81.9 mW at TT | rel7 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open: `ir` (tool row); `--release` FAIL on `ir` alone, 29 passed | rel7 |
+| Top setup, hold | >= 0 at SS and FF | +8.4 ps (SS), +2.6 ps (FF) | rel7 |
+| Top slew | 200 ps (SDC) | 180.7 ps at SS | rel7 |
+| Top clock | tree built, port registers near the mean | passes; mean arrival 484.2 ps at SS, port skew 23.3 ps of 47.05 ps, clock slew 26.4 ps of 60 ps | rel7 |
+| Top DRC, LVS | clean | pass (DRC on 213 of 1,065 windows, as the command draws them) | rel7 |
+| Top static IR drop | 2.5% | sign-off 6.92% VDD, 6.09% VSS (tool row); own check 1.34% VDD, 1.19% VSS (`make check-ir`) | rel7 |
+| Static IR drop, both levels | 3% a rail | VDD 0.18% + 1.34% = 1.52%, VSS 0.16% + 1.19% = 1.35% (way sign-off plus our check of the top) | rel7 |
+| Top power | (reported) | 669.8 mW at TT | rel7 |
+| Flat timing, both levels' netlists | >= 0 | setup +8.4 ps (func, SS), hold +2.6 ps (FF); through the ways' pins setup +56.4 ps, hold +27.7 ps | rel7 |
+| Utilization per way at floorplan | 54% | 53.96% (67.716 x 136.620 um die) | rel7 |
+| Channels between ways | at most 12 um | 10.812 um | rel7 |
+| Strip outline | 5:1, die 99,137.1 um2 | 702.054 x 141.210 um (4.97:1, 99,137 um2) | rel7 |
+| SLVT share of cells | at most 32% | 4.20% over both levels (top 2,901 of 48,982 cells, each way 714 of 19,539) | rel7 |
+| Hold buffers | under 10% of cell area | way 5.11%, top 8.06%, both levels 5.83% | rel7 |
+| H-tree tap arrivals | within 20 ps | 7.5 ps at SS, 6.2 ps at FF (both levels flat, extracted) | rel7 |
+| Clock insertion, skew at flops | 595 ps, 100 ps | 556.5 ps at SS; 62.4 ps at SS, 57.5 ps at FF | rel7 |
+| Spine against the ways' mean arrival | (tracked) | spine 3.6 ps early at SS and 16.4 ps at FF (rel5: 21.4 and 22.7 ps) | rel7 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels | rel7 |
+| Release 1.1 ECO sign-off | SIGNOFF PASS | SIGNOFF FAIL on `goals` (nets rerouted 306 of 300), `ir` open (tool row), 28 passed; setup +12.0 ps, hold +2.6 ps | eco7 |
 
 ## Release 1.0
 
@@ -112,9 +105,18 @@ the release run's tap arrivals and neighbor hold are in
 
 ## Release 1.0.1
 
-Release 1.0.1 is to rebuild from a clean checkout on any machine of this
-kind. A clean rebuild of 1.0's files on a second machine had given another
-way, whose detailed route did not end. What changed from 1.0:
+Release 1.0.1 is the run rel7: a fresh clone of commit 5c1fe2e, `make
+clean`, `SIGNOFF_RECORD=1 make signoff` and `make views` in one command
+line with no restart (record `runs/kemi_fre/rel7_release.rst`, step table
+`runs/kemi_fre/rel7_summary.txt`, sign-off lines
+`runs/kemi_fre/rel7_signoff_excerpt.txt`), then `signoff run --release`
+on both levels. Its hand-off views are in `build/views/` as for 1.0. It
+rebuilds from a clean checkout: the way's stage files were the same byte
+for byte in rel6, rel6b and rel7, three fresh clones, and the top's in rel6
+and rel7 apart from one path string in its databases (the build folder of
+the way's views). A clean rebuild of 1.0's files on a second machine had
+given another way, whose detailed route did not end. What changed from
+1.0:
 
 - The way's cell mirroring runs first in a session of its own after
   placement and after the clock tree. Late in the clock tree stage's long
@@ -183,7 +185,12 @@ of 300: the detailed router moved 56 nets of unchanged logic, two clock
 leaf nets among them (row `kemi_fre_eco:goals:nets_rerouted`). Every own
 check passed on its layout: scan, four-state, flat timing (+12.0 / +2.6
 ps), clock, IR (1.34% / 1.19%), targets (top hold buffers 8.05%) and the
-views' model check.
+views' model check. eco7 ran on a copy of rel6's top, which is rel7's but for
+one path string in its databases; eco7b, the ECO steps of `make signoff`
+run on rel7's own top, gave eco7's DEF, netlist and GDS byte for byte.
+With `--release`, the ECO gave SIGNOFF FAIL on `ir` and `goals` (29
+passed). Release 1.1 has no run of its own from `make clean`: its ECO
+steps were added to `make signoff` after rel7 had started.
 
 ## RTL freeze
 
@@ -218,26 +225,33 @@ data and writes the hand-off views. Every step runs even when an earlier one
 has failed. Later steps never remake the way's final database, so a failed
 way flow is not run a second time.
 
-| Step | Runs | Time in rel5 |
+| Step | Runs | Time in rel7 |
 |---|---|---|
-| `way_flow` | `make way-final`, synthesis to `build/kemi_way/6_final.gds` | 32 min 44 s |
-| `way_signoff` | `signoff run signoff/kemi_way.toml --out build/signoff/kemi_way` | 6 min 3 s |
-| `way_views` | `make build/views/kemi_way_views.done`, the routed way's LEF and SS, TT and FF Liberty in `build/views`, written only when older than the way's final data | 39 s |
-| `top_flow` | `make top-final`, synthesis to `build/kemi_fre/6_final.gds` with the ways merged | 1 h 37 min 47 s |
-| `top_signoff` | `signoff run signoff/kemi_fre.toml --out build/signoff/kemi_fre` | 31 min (drc ended last, at 30 min 52 s) |
-| `scan` | `make check-scan`, scan shift through every chain of both final netlists | 2 min 26 s |
-| `four_state` | `make check-four-state`, the Icarus run in which no control output may be unknown after reset | 2 s |
-| `flat_timing` | `make check-flat-timing`, both levels flat in OpenSTA with sign-off's netlists and parasitics | 4 min 31 s |
-| `clock` | `make check-clock`, tap arrivals, insertion, skew and neighbor hold of the final top at SS and FF | 5 min 59 s |
-| `ir` | `make check-ir`, the top's static drop with each way's current spread along its supply pins | 2 min 24 s |
-| `targets` | `make check-targets`, utilization, channels, SLVT share and hold buffers | 15 s |
-| `views` | `make views check-views`, the hand-off views and the comparison of each model with its netlist | 9 min 18 s |
+| `way_flow` | `make way-final`, synthesis to `build/kemi_way/6_final.gds` | 53 min 41 s |
+| `way_signoff` | `signoff run signoff/kemi_way.toml --out build/signoff/kemi_way` | 9 min 13 s |
+| `way_views` | `make build/views/kemi_way_views.done`, the routed way's LEF and SS, TT and FF Liberty in `build/views`, written only when older than the way's final data | 1 min 5 s |
+| `top_flow` | `make top-final`, synthesis to `build/kemi_fre/6_final.gds` with the ways merged | 2 h 19 min 34 s |
+| `top_signoff` | `signoff run signoff/kemi_fre.toml --out build/signoff/kemi_fre` | 37 min 41 s (drc ended last) |
+| `scan` | `make check-scan`, scan shift through every chain of both final netlists | 2 min 51 s |
+| `four_state` | `make check-four-state`, the Icarus run in which no control output may be unknown after reset | 3 s |
+| `flat_timing` | `make check-flat-timing`, both levels flat in OpenSTA with sign-off's netlists and parasitics | 4 min 35 s |
+| `clock` | `make check-clock`, tap arrivals, insertion, skew and neighbor hold of the final top at SS and FF | 5 min 45 s |
+| `ir` | `make check-ir`, the top's static drop with each way's current spread along its supply pins | 2 min 41 s |
+| `targets` | `make check-targets`, utilization, channels, SLVT share and hold buffers | 16 s |
+| `views` | `make views check-views`, the hand-off views and the comparison of each model with its netlist | 10 min 33 s |
+| `eco_source` | `make eco-source`, release 1.1's patched copy | (eco7b: 8 s) |
+| `eco_flow` | `make eco-final`, the layout ECO on the released top's routed database, at 4 threads | (eco7: 42 min) |
+| `eco_signoff` | `signoff run signoff/kemi_fre_eco.toml --out build/signoff/kemi_fre_eco` | (eco7: 56 min 7 s) |
+| `eco_scan` to `eco_targets` | the six checks above on the ECO's layout, into `build/checks_eco/` | (eco7: 17 min 36 s) |
+| `eco_views` | `make eco-views eco-check-views`, the top's views from the ECO, into `build/eco/views/` | (eco7: 11 min 9 s) |
 
-rel5 ran for 3 h 13 min of steps in one invocation, with the top's flow
-and sign-off running beside other work on the machine (record
-`runs/kemi_fre/rel5_release.rst`, summary `runs/kemi_fre/rel5_summary.txt`);
-`make signoff` then exits non-zero, since the top's step is open. The
-top's flow runs its OpenROAD stages at 8 threads.
+rel7 ran for 4 h 28 min of steps in one invocation, on eleven of the
+machine's cores beside other work (record `runs/kemi_fre/rel7_release.rst`,
+summary `runs/kemi_fre/rel7_summary.txt`); its commit had no ECO steps yet.
+`make signoff` exits non-zero, since the top's step is open. The flows run
+their OpenROAD stages at 8 threads, the ECO's at 4. `make release-check`
+then runs `signoff run --release` on both levels and on the ECO, each into
+`build/signoff_release/`.
 
 Each step leaves its log and a one-line result in `build/signoff_summary/`,
 and the run ends with a table of step, verdict and time, which is also kept
@@ -260,9 +274,9 @@ runs some of the steps, for example `make signoff SIGNOFF_STEPS="scan targets"`.
 
 - The top is not signed off: the sign-off's IR run feeds each way's
   current into one row of nodes at the middle of its supply pins and reads
-  6.92% on VDD and 6.09% on VSS (rel5, as in tr7 and rel1, under signoff
-  1.6d). That row is open as a tool row in `signoff/pending`, and
-  `make check-ir` stands in for it: 1.39% and 1.12% in rel5 (record
+  6.92% on VDD and 6.09% on VSS (rel7, as in rel5, tr7 and rel1, under
+  signoff 1.6d). That row is open as a tool row in `signoff/pending`, and
+  `make check-ir` stands in for it: 1.34% and 1.19% in rel7 (1.39% and 1.12% in rel5) (record
   `runs/kemi_fre/ir_top_grid.rst`, with the resistances of both, which are
   the same). Our check spreads the current evenly along the pins, which is
   closer to the way's cells but still not their placement.
@@ -271,9 +285,16 @@ runs some of the steps, for example `make signoff SIGNOFF_STEPS="scan targets"`.
   ps), rel4 and rel5 (+20.6, +1.0 ps) and a rebuild on a second machine
   differed from the same files. It now runs first in a session of its own,
   where it repeats; why it does not late in a long session was not traced
-  into the tool (record `runs/kemi_way/w7_rebuild.rst`). The top's stages
-  were not rebuilt twice from one commit; rel5's top matched the trial exp6
-  at every stage.
+  into the tool (record `runs/kemi_way/w7_rebuild.rst`). The top was
+  built twice from the same flow files (rel6 and rel7) and gave the same
+  files, apart from the next item.
+- From the clock tree stage on, the top's databases hold the absolute
+  path of the way's views folder as a library's file name, so two
+  checkouts whose `build` links resolve to different folders get
+  databases that differ in that string (one byte between rel6 and rel7),
+  with the same DEF, GDS, netlist and logs. The parasitics carry their
+  date. Digests of the top's databases are therefore compared byte for
+  byte with that string in mind (record `runs/kemi_fre/rel7_release.rst`).
 - The way's detailed route ends clean on its release placement, but late:
   in rel3 and again in the rebuild one M3 spacing marker at a supply stack
   stood from iteration 19 to 28. The stacks' M3 pads sit 3 nm off the M3
@@ -295,20 +316,27 @@ runs some of the steps, for example `make signoff SIGNOFF_STEPS="scan targets"`.
 - The final global route lets up to 100 gcells over capacity by at most 2
   tracks stand for the detailed router. Its check counts the router's own
   congestion markers and stops when the router's congestion table
-  disagrees with them; it has run on probe routes of rel5's way and top,
-  not yet inside the stage (record `runs/guards.rst`).
+  disagrees with them (record `runs/guards.rst`); inside the stage it
+  read 0 gcells over in rel6 and rel7.
 - The routed ECO routes every signal net again from its guides (25 min 21 s
   in rel5), since routing only the changed nets stopped on DRT-1231
   (record `runs/kemi_fre/eco_pin_access.rst`).
 - The repair passes on global route (`grt_repair.tcl`) run 50 FastRoute
   rounds for each repeater's reroute; on rel5's routes, without overflow,
   they took 15 and 7 min, and 76 min on rel3's route with overflow.
-- The spine tracks the ways across corners, but sits about 22 ps early at
-  both in rel5 (21.4 ps at SS, 22.7 ps at FF; record
+- The spine sits early against the ways: 3.6 ps at SS and 16.4 ps at FF
+  in rel7 (rel5: 21.4 and 22.7 ps; record
   `runs/kemi_fre/spine_balance.rst`): the tree aims at the middle of the
   way's latency span in its views, not at the ways' registers' mean
-  arrival. Skew at the flops read 70.3 ps at SS against the limit of 100
-  ps.
+  arrival, so the balance follows the way's views. Skew at the flops read
+  62.4 ps at SS against the limit of 100 ps.
+- Release 1.1's ECO rerouted 306 nets against its goal of 300 (run
+  eco7): besides the 250 nets that the change itself adds, removes or
+  reconnects, the detailed router moved 56 nets of unchanged logic while
+  clearing its first pass's markers, two clock leaf nets of
+  `u_parser.beat_clk` among them. The ECO's route has no way yet to keep
+  unchanged nets' wires; the miss is a row of `signoff/pending` (record
+  `runs/kemi_fre/eco7_release.rst`).
 - A register that met setup at placement can miss it after routing; the
   routed ECO then delays its clock by the tree's rule (record
   `runs/kemi_fre/late_port_registers.rst`).
@@ -363,7 +391,11 @@ database under `build/`), `make model` (the Murphi models, outside CI),
 `make cases` (regenerates `tests/cases/` from the reference model),
 `make eco-source` (a copy of the RTL, model, testbench and cases in
 `build/eco/source/` with the patches of `eco/` applied, and the ECO's cases
-generated there; `signoff/kemi_fre_eco.toml` checks that copy).
+generated there; `signoff/kemi_fre_eco.toml` checks that copy), `make
+eco-final` (the layout ECO on `build/kemi_fre/6_final.odb`, into
+`build/eco/`), `make eco-views eco-check-views` (release 1.1's hand-off
+views), `make release-check` (`signoff run --release` on both levels and
+the ECO).
 
 Tools needed: the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator,
