@@ -74,3 +74,4 @@ eco7s,kemi_fre,signoff,12.0,n/a,2.6,n/a,0,7626,"eco7 sign-off with signoff/kemi_
 rel7w,kemi_way,signoff,12.3,n/a,5.0,0,0,2962,"release run rel7 of 1.0.1 (fresh clone of 5c1fe2e, make clean, SIGNOFF_RECORD=1 make signoff, make views, one command line): every way file equal to rel6's and rel6b's; way flow 53 min 41 s; SIGNOFF PASS 28, --release PASS 29"
 rel7f,kemi_fre,6_final,14.2,0,2.6,0,0,7621,"rel7 top flow (2 h 19 min 34 s): every stage file equal to rel6's but for one path string in the databases (the views folder); DEF, GDS and netlist equal"
 rel7s,kemi_fre,signoff,8.4,n/a,2.6,0,0,7621,"rel7 top sign-off (37 min 41 s): SIGNOFF OPEN 28 passed, open ir (tool row 6.92%/6.09%); drc and lvs pass; worst slew 180.7 ps; port skew 23.3 ps; 669.8 mW; own checks pass in the run (flat +8.4/+2.6, clock, scan, four-state, ir 1.34%/1.19%, targets)"
+gfe,kemi_way,6_final,6.1,0,-2.5,0,0,n/a,"probe placement as gfd (rel5's grid, initial_place_max_iter 3, not committed) in a fresh clone of 7a95a4a, run to the end: placement and global route gfd's; detailed route clean in 23 iterations (35 min 50 s); flow's final hold -2.5 ps at FF on u_export copy stages, which the way's routed ECO (setup swaps only) does not mend"

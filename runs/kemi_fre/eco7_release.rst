@@ -39,8 +39,14 @@ clone of commit 7a95a4a whose ``build/kemi_fre``, ``build/kemi_way`` and
 on four cores beside rel7's sign-off). Its patch report, placed cells,
 rerouted nets and swaps are eco7's, and so are its final DEF
 (43828d91), netlist (572ae13e) and GDS (fb0baf90), byte for byte; its
-databases differ from eco7's in one byte, the build path. The sign-off
-and own checks below ran on eco7's layout.
+databases differ from eco7's in one byte, the build path. The own checks
+below ran on eco7's layout. ``make signoff SIGNOFF_STEPS=eco_signoff`` in
+eco7b (13:54 to 14:45) gave eco7's figures (setup +12.0 ps, hold +2.6 ps,
+94 cells added, 43 removed, 0 moved, 306 nets rerouted, 669.9 mW), with
+``ir`` and ``goals`` open on their pending rows, and SIGNOFF FAIL on two
+checks that its partial build could not pass: ``levels`` (no sign-off of
+the way in its build folder) and ``record`` (its commit's
+``runs/signoff.csv`` had no ECO rows yet; they came in with 803dd06).
 
 What the stages did
 -------------------

@@ -141,6 +141,23 @@ iterations gave the same placement as the flow. Both probes were stopped in
 their detailed route to give the release run the machine, so the route's
 end on a second placement was not seen.
 
+gfe repeated gfd's probe (rel5's grid, ``-initial_place_max_iter 3``) in a
+fresh clone of 7a95a4a with ``make way-final`` at 8 threads on nine cores,
+to the end. Its placement and global route were gfd's (grt -6.5 / -5.1 ps;
+detailed route 14,647 and 5,290 violations in its first two iterations, as
+gfd). The detailed route ended clean on this second placement, in 23
+iterations and 35 min 50 s::
+
+  14647 5290 4985 1397 844 557 398 349 227 206 184 121 115 40 33 21 20 20 12 9 7 7 0
+
+The flow's final session then read setup +6.1 ps at SS and hold -2.5 ps at
+FF, on ``u_export.g_stage[4].g_copy.copy_q[200]`` to
+``g_stage[5].g_copy.copy_q[200]`` and its neighbour bits: the hold miss
+that global route left (-5.1 ps at FF) and that the way's routed ECO,
+which only swaps cells for setup, cannot mend. So the release grid routes
+clean on both placements, and the way's timing closure on a second
+placement still needs a routed hold repair.
+
 What was not done
 -----------------
 

@@ -301,7 +301,11 @@ runs some of the steps, for example `make signoff SIGNOFF_STEPS="scan targets"`.
   tracks. With them on the tracks (trial gfv1) the route was clean after 8
   iterations, but that way ended with one hold miss of 2.1 ps on a scan
   link, and the way's routed ECO mends setup only, so the release keeps the
-  old grid. A routed hold repair for the way comes first.
+  old grid. A routed hold repair for the way comes first: on a second
+  placement (probe gfe, record `runs/kemi_way/w7_rebuild.rst`) the old
+  grid's route ended clean in 23 iterations, but the way ended 2.5 ps
+  short of hold at FF on the export copy stages, which the routed ECO does
+  not mend.
 - With other placements of the way (trials gfa, gfc, gfd), the input
   registers of the key and commit ports were clocked up to 46 ps after
   the mean arrival at FF, and hold repair at global route left 5 to 12 ps
