@@ -6,6 +6,7 @@ source flow/kemi_fre/settings.tcl
 source flow/kemi_fre/views.tcl
 read_db build/eco/3_place.odb
 source flow/kemi_fre/route_layers.tcl
+source flow/eco/wire_type.tcl
 
 set eco build/eco
 set block [ord::get_db_block]
@@ -53,6 +54,19 @@ if {$unguided} {
 }
 
 # Detailed route
+# Every net that the ECO does not change keeps its wire: its wire is FIXED
+# for the router, which then neither rips it up nor rewrites it, and is
+# ROUTED again after the route, entry for entry as released. Without this
+# the router moved wires of unchanged nets, clock leaf nets among them,
+# while it cleared the markers of its first pass (run eco7: 56 such nets).
+set kept {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getName] ni $changed} {
+    lappend kept $net
+  }
+}
+set streams [fix_wires $kept]
+utl::info FLW 247 "[dict size $streams] unchanged nets keep their wires in the route"
 # A pin beside the new cells can lose its access point (DRT-1231), on a net
 # that was not touched. That net's wires are removed too and the route
 # runs again, up to three times.
@@ -77,9 +91,15 @@ for {set attempt 1} {1} {incr attempt} {
   }
   utl::warn FLW 245 "attempt $attempt stopped on pins without access points; the wires of [join $nets {, }] are removed too"
   destroy_wires $nets
+  foreach name $nets {
+    dict unset streams $name
+  }
   lappend rerouted {*}$nets
   global_route -allow_congestion -congestion_iterations 20
 }
+
+release_wires $block $streams
+utl::info FLW 248 "[dict size $streams] unchanged nets have their released wires"
 
 # ASAP7 has no antenna rules, so check_antennas must find nothing
 check_antennas -report_file $eco/reports/4_route_antennas.rpt

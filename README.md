@@ -225,6 +225,24 @@ data and writes the hand-off views. Every step runs even when an earlier one
 has failed. Later steps never remake the way's final database, so a failed
 way flow is not run a second time.
 
+The steps run side by side (scripts/signoff_steps.sh): a step starts when
+the steps that it reads from have ended and its nominal cores fit in the
+budget (`SIGNOFF_CORES`, default all cores). The nominal count is the
+thread count of the step's tool, 8 for the flows and 4 for the ECO, views
+and checks, and 6 for a sign-off run, the mean number of busy jobs of
+rel7's top sign-off (13,355 s of check time in 37 min 41 s). Among the
+ready steps, those on the way to the ECO's checks start first. The flows
+keep their pinned thread counts, so their results do not depend on what
+runs beside them. One after the other, the steps of rel7 and eco7 add up
+to 6 h 40 min, longer than a working session. With `SIGNOFF_RELEASE=1`
+the run also takes the release bars, `signoff run --release` on each level
+and on the ECO (steps `way_release`, `top_release`, `eco_release`, into
+`build/signoff_release/`, as `make release-check` does); a release run
+is not ordered against a recording sign-off run (`SIGNOFF_RECORD=1`) of
+another configuration, so its `record` check may read `runs/signoff.csv`
+while that run rewrites it. The record items of a release run are therefore
+read after the run, and a run record says which figures they compared.
+
 | Step | Runs | Time in rel7 |
 |---|---|---|
 | `way_flow` | `make way-final`, synthesis to `build/kemi_way/6_final.gds` | 53 min 41 s |
