@@ -90,7 +90,13 @@ $(ECO_BUILD)/routed.png: $(ECO_BUILD)/6_final.odb flow/kemi_fre/image.tcl
 	IMAGE_DB=$< IMAGE_OUT=$@ IMAGE_WIDTH=1200 IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(ECO_THREADS) -no_init -no_splash -gui flow/kemi_fre/image.tcl > $(ECO_BUILD)/logs/routed_image.log 2>&1
 
-eco-final: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/routed.png $(ECO_BUILD)/reports/released.setup.rpt
+# The region of the new cells, each outlined, on the final layout
+$(ECO_BUILD)/region.png: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/3_place.odb flow/eco/region_picture.py
+	klayout -zz -rd gds=$< -rd cells=$(ECO_BUILD)/reports/3_place_cells.txt -rd out=$@ \
+	  -r flow/eco/region_picture.py > $(ECO_BUILD)/logs/region_image.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(ECO_BUILD)/logs/region_image.log; exit 1; }
+
+eco-final: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/routed.png $(ECO_BUILD)/region.png $(ECO_BUILD)/reports/released.setup.rpt
 
 # Release 1.1's hand-off views: the top's from the ECO's final data, the
 # way's as released. They are the released views' rules with another
