@@ -1,5 +1,5 @@
-# Functional ECO: the nets whose pins changed are routed again, every other
-# wire stays
+# Functional ECO: the nets whose pins changed are routed again; every other
+# wire stays, unless the repair route below has to move it
 
 source flow/common/setup.tcl
 source flow/kemi_fre/settings.tcl
@@ -54,11 +54,12 @@ if {$unguided} {
 }
 
 # Detailed route
-# Every net that the ECO does not change keeps its wire: its wire is FIXED
-# for the router, which then neither rips it up nor rewrites it, and is
-# ROUTED again after the route, entry for entry as released. Without this
-# the router moved wires of unchanged nets, clock leaf nets among them,
-# while it cleared the markers of its first pass (run eco7: 56 such nets).
+# Every net that the ECO does not change keeps its wire in the first
+# route: its wire is FIXED for the router, which then neither rips it up
+# nor rewrites it, and is ROUTED again after the route, entry for entry as
+# released. Without this the router moved wires of unchanged nets, clock
+# leaf nets among them, while it cleared the markers of its first pass
+# (run eco7: 56 such nets).
 set kept {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getName] ni $changed} {
@@ -100,6 +101,28 @@ for {set attempt 1} {1} {incr attempt} {
 
 release_wires $block $streams
 utl::info FLW 248 "[dict size $streams] unchanged nets have their released wires"
+
+# Repair route
+# The router's count at the end of the first route leaves out markers
+# between new wires and fixed ones: in eco8 it read 0, while a second
+# detailed route on the result found 51 (shorts and spacing on M2 to M4
+# and V2, V3), on which the sign-off's routing, DRC and LVS checks failed. A second
+# detailed route with every wire routable finds them and repairs them; it
+# may move unchanged nets near them, which are then listed as rerouted
+# (eco8's database: 23 nets).
+detailed_route -output_drc $eco/reports/4_route_repair_drc.rpt -verbose 1
+set moved {}
+dict for {name stream} $streams {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" || [wire_stream [$net getWire]] ne $stream} {
+    lappend moved $name
+  }
+}
+utl::info FLW 249 "the repair route moved [llength $moved] unchanged nets: [join $moved {, }]"
+lappend rerouted {*}$moved
+set stream [open $eco/4_route_moved.txt w]
+puts $stream [join $moved \n]
+close $stream
 
 # ASAP7 has no antenna rules, so check_antennas must find nothing
 check_antennas -report_file $eco/reports/4_route_antennas.rpt
