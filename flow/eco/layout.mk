@@ -45,8 +45,15 @@ $(ECO_BUILD)/3_place.odb: $(ECO_BUILD)/2_patch.odb $(TOP_BUILD)/handoff/kemi_fre
 	$(call eco_stage,flow/eco/place.tcl,3_place,$(ECO_BUILD)/logs,$(ECO_STAGE_ENV))
 	$(call sdc_search,$(ECO_BUILD)/logs/3_place.log) || { rm -f $@; exit 1; }
 
-$(ECO_BUILD)/4_route.odb: $(ECO_BUILD)/3_place.odb flow/eco/route.tcl flow/kemi_fre/route_layers.tcl flow/kemi_fre/settings.tcl
-	$(call eco_stage,flow/eco/route.tcl,4_route,$(ECO_BUILD)/logs,$(ECO_STAGE_ENV))
+# The first route holds every unchanged wire; the repair route, in a
+# session of its own, clears what the first leaves against those wires
+$(ECO_BUILD)/4_1_route.odb: $(ECO_BUILD)/3_place.odb flow/eco/route.tcl flow/eco/wire_type.tcl \
+                            flow/kemi_fre/route_layers.tcl flow/kemi_fre/settings.tcl
+	$(call eco_stage,flow/eco/route.tcl,4_1_route,$(ECO_BUILD)/logs,$(ECO_STAGE_ENV))
+
+$(ECO_BUILD)/4_route.odb: $(ECO_BUILD)/4_1_route.odb flow/eco/repair.tcl flow/eco/wire_type.tcl \
+                          flow/kemi_fre/route_layers.tcl flow/kemi_fre/settings.tcl
+	$(call eco_stage,flow/eco/repair.tcl,4_route,$(ECO_BUILD)/logs,$(ECO_STAGE_ENV))
 
 # Setup misses on the extracted layout are mended by threshold swaps, which
 # keep every wire, as in the top's own routed ECO

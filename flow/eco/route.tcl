@@ -1,5 +1,5 @@
 # Functional ECO: the nets whose pins changed are routed again; every other
-# wire stays, unless the repair route below has to move it
+# wire stays, unless the repair route (repair.tcl) has to move it
 
 source flow/common/setup.tcl
 source flow/kemi_fre/settings.tcl
@@ -75,7 +75,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set rerouted $changed
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $eco/reports/4_route_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $eco/reports/4_1_route_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
   set output [utl::teeStringEnd]
   if {!$failed} {
     break
@@ -102,37 +102,10 @@ for {set attempt 1} {1} {incr attempt} {
 release_wires $block $streams
 utl::info FLW 248 "[dict size $streams] unchanged nets have their released wires"
 
-# Repair route
-# The router's count at the end of the first route leaves out markers
-# between new wires and fixed ones: in eco8 it read 0, while a second
-# detailed route on the result found 51 (shorts and spacing on M2 to M4
-# and V2, V3), on which the sign-off's routing, DRC and LVS checks failed. A second
-# detailed route with every wire routable finds them and repairs them; it
-# may move unchanged nets near them, which are then listed as rerouted
-# (eco8's database: 23 nets).
-detailed_route -output_drc $eco/reports/4_route_repair_drc.rpt -verbose 1
-set moved {}
-dict for {name stream} $streams {
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL" || [wire_stream [$net getWire]] ne $stream} {
-    lappend moved $name
-  }
-}
-utl::info FLW 249 "the repair route moved [llength $moved] unchanged nets: [join $moved {, }]"
-lappend rerouted {*}$moved
-set stream [open $eco/4_route_moved.txt w]
-puts $stream [join $moved \n]
-close $stream
-
-# ASAP7 has no antenna rules, so check_antennas must find nothing
-check_antennas -report_file $eco/reports/4_route_antennas.rpt
-
-set stream [open $eco/4_route_nets.txt w]
+# The repair route runs in a session of its own (repair.tcl): in this
+# session the router still takes the nets of its first run as fixed, and a
+# second run here found no marker and rewrote the wire of every net (eco9)
+set stream [open $eco/4_1_route_nets.txt w]
 puts $stream [join $rerouted \n]
 close $stream
-set markers [detailed_route_num_drvs]
-if {$markers > 0} {
-  write_db $eco/4_route_markers.odb
-  utl::error FLW 246 "detailed route left $markers violations, see $eco/reports/4_route_drc.rpt"
-}
-write_db $eco/4_route.odb
+write_db $eco/4_1_route.odb
