@@ -137,6 +137,15 @@ given another way, whose detailed route did not end. What changed from
   count (445.9 ps, the middle of the early and late arrivals, from which
   the port budgets count; 479.2 ps, the late arrival alone).
 
+A later fresh clone (rel8, commit 9d90acd) did not rebuild this way: its
+mirroring session gave another result on the same database (record
+`runs/kemi_way/mirror_replay.rst`). Since commit 439a99d the way's
+mirroring stages set the orientations of rel7's way from committed lists,
+and `make way-final` in a fresh clone of 439a99d (wm1, 35 min 16 s) gave
+every way file of rel7 byte for byte, `6_final.odb` (7ed8a5dd) and
+`6_final.gds` (77e8112d) among them; the parasitics differ in their date
+line alone.
+
 The way's grid is 1.0's. Putting the stacks' M3 pads on the tracks ended
 the way's detailed route in 8 iterations instead of 30, but that way
 ended with a hold miss of 2.1 ps, which the way's routed ECO cannot mend
@@ -298,14 +307,21 @@ runs some of the steps, for example `make signoff SIGNOFF_STEPS="scan targets"`.
   `runs/kemi_fre/ir_top_grid.rst`, with the resistances of both, which are
   the same). Our check spreads the current evenly along the pins, which is
   closer to the way's cells but still not their placement.
-- The way's cell mirroring gave different results in repeated runs of the
-  same clock tree stage, which is why rel2 and rel3 (setup +12.3, hold +5.0
-  ps), rel4 and rel5 (+20.6, +1.0 ps) and a rebuild on a second machine
-  differed from the same files. It now runs first in a session of its own,
-  where it repeats; why it does not late in a long session was not traced
-  into the tool (record `runs/kemi_way/w7_rebuild.rst`). The top was
-  built twice from the same flow files (rel6 and rel7) and gave the same
-  files, apart from the next item.
+- The way's cell mirroring (`optimize_mirroring` at 8 threads) gives
+  different results in repeated runs on the same database, in a session of
+  its own as late in a long one: rel2 and rel3 (setup +12.3, hold +5.0
+  ps), rel4 and rel5 (+20.6, +1.0 ps), a rebuild on a second machine and
+  rel8 (+18.3, +3.3 ps) differed from the same files for that reason
+  (records `runs/kemi_way/w7_rebuild.rst`, `runs/kemi_way/mirror_replay.rst`).
+  Since 439a99d the way's two mirroring stages set the released way's
+  orientations from lists generated from rel7's databases, and a fresh
+  clone (wm1) rebuilt rel7's way byte for byte through `6_final.gds`. A
+  change to the way's design needs new lists; without them the stage runs
+  `optimize_mirroring` at 1 thread, which repeated in four of four runs
+  but was not tried through a whole flow. Why the tool does not repeat at
+  8 threads was not traced into it. The top was built twice from the same
+  flow files (rel6 and rel7) and gave the same files, apart from the next
+  item.
 - From the clock tree stage on, the top's databases hold the absolute
   path of the way's views folder as a library's file name, so two
   checkouts whose `build` links resolve to different folders get
