@@ -76,4 +76,4 @@ rel7f,kemi_fre,6_final,14.2,0,2.6,0,0,7621,"rel7 top flow (2 h 19 min 34 s): eve
 rel7s,kemi_fre,signoff,8.4,n/a,2.6,0,0,7621,"rel7 top sign-off (37 min 41 s): SIGNOFF OPEN 28 passed, open ir (tool row 6.92%/6.09%); drc and lvs pass; worst slew 180.7 ps; port skew 23.3 ps; 669.8 mW; own checks pass in the run (flat +8.4/+2.6, clock, scan, four-state, ir 1.34%/1.19%, targets)"
 gfe,kemi_way,6_final,6.1,0,-2.5,0,0,n/a,"probe placement as gfd (rel5's grid, initial_place_max_iter 3, not committed) in a fresh clone of 7a95a4a, run to the end: placement and global route gfd's; detailed route clean in 23 iterations (35 min 50 s); flow's final hold -2.5 ps at FF on u_export copy stages, which the way's routed ECO (setup swaps only) does not mend"
 rel8w,kemi_way,signoff,18.3,n/a,3.3,0,0,2962,"rel8 (fresh clone of 9d90acd, make clean, make signoff with the steps side by side, cores 0-7 beside eco8): way flow 42 min 30 s; every way file rel7's up to 4_1_cts.odb, then the mirroring session gave HPWL 175,211.5 um (4_cts 0cfec683) against rel7's 175,211.9 (f327b4ec); SIGNOFF PASS 28 (figures above; the flow's final read +5.1/+3.3 ps), --release PASS; not the released way; stopped in the top flow"
-wm1,kemi_way,6_final,5.0,0,5.0,0,0,2962,"make way-final in a fresh clone of 439a99d (mirroring stages replay rel7's orientations), 35 min 16 s on cores 0-7: every way file equal to rel7's byte for byte (6_final.odb 7ed8a5dd, 6_final.gds 77e8112d); parasitics differ in *DATE only; the flow's final figures (SS setup +5.0, FF hold +5.0 ps) and logs are rel7's but for run times"
+wm1,kemi_way,6_final,5.0,0,5.0,0,0,2962,"make way-final in a fresh clone of 439a99d (mirroring stages replay rel7's orientations), 35 min 16 s on cores 0-7: every way file equal to rel7's byte for byte (6_final.odb 7ed8a5dd, 6_final.gds 77e8112d); parasitics differ in *DATE only; the flow's final figures (SS setup +5.0, FF hold +5.0 ps) are rel7's; its global and detailed route logs differ from rel7's in run times alone, its mirroring logs in the replay"
