@@ -283,9 +283,9 @@ read after the run, and a run record says which figures they compared.
 | `targets` | `make check-targets`, utilization, channels, SLVT share and hold buffers | 16 s |
 | `views` | `make views check-views`, the hand-off views and the comparison of each model with its netlist | 10 min 33 s |
 | `eco_source` | `make eco-source`, release 1.1's patched copy | (eco7b: 8 s) |
-| `eco_flow` | `make eco-final`, the layout ECO on the released top's routed database, at 4 threads | (eco7: 42 min) |
-| `eco_signoff` | `signoff run signoff/kemi_fre_eco.toml --out build/signoff/kemi_fre_eco` | (eco7: 56 min 7 s) |
-| `eco_scan` to `eco_targets` | the six checks above on the ECO's layout, into `build/checks_eco/` | (eco7: 17 min 36 s) |
+| `eco_flow` | `make eco-final`, the layout ECO on the released top's routed database, at 4 threads | (eco8's first route 43 min 26 s; eco10 from the repair route on, 24 min 11 s) |
+| `eco_signoff` | `signoff run signoff/kemi_fre_eco.toml --out build/signoff/kemi_fre_eco` | (eco10: 28 min 28 s) |
+| `eco_scan` to `eco_targets` | the six checks above on the ECO's layout, into `build/checks_eco/` | (eco10: 9 s to 3 min 54 s each, side by side) |
 | `eco_views` | `make eco-views eco-check-views`, the top's views from the ECO, into `build/eco/views/` | (eco7: 11 min 9 s) |
 
 rel7 ran for 4 h 28 min of steps in one invocation, on eleven of the
