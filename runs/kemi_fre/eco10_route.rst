@@ -137,3 +137,25 @@ Our own checks on eco10's layout, as steps of the same run:
 * ``eco_ir``: PASS, 1.34% on VDD and 1.19% on VSS.
 * ``eco_targets``: TARGETS PASS, 12 checks; top hold buffers 8.05%, both
   levels 5.83%, SLVT 4.20%.
+* ``eco_views``: MODEL CHECK PASS (5 min 58 s), the top's views from
+  eco10's final database.
+
+``eco_release`` (``signoff run --release`` on the ECO, beside
+``eco_views``, 29 min 59 s): SIGNOFF FAIL on ``ir`` alone, 30 passed, as
+for the top of release 1.0.1, since the release bars leave nothing open.
+Its ``record`` check passed against the committed ECO rows of
+``runs/signoff.csv`` (eco7's); no recording run was part of eco10.
+
+The ECO steps of eco10 on seven cores, side by side (``make signoff``'s
+summary)::
+
+  eco_flow     PASS              0:24:11
+  eco_signoff  SIGNOFF OPEN      0:28:28
+  eco_scan     PASS              0:01:55
+  eco_four_state PASS              0:00:02
+  eco_flat_timing PASS              0:03:01
+  eco_clock    PASS              0:03:54
+  eco_ir       PASS              0:01:36
+  eco_targets  PASS              0:00:09
+  eco_views    PASS              0:05:58
+  eco_release  SIGNOFF FAIL      0:29:59

@@ -210,7 +210,8 @@ worst slew 180.7 ps as released, port skew 23.4 ps, 669.9 mW, top hold
 buffers 8.05% against 8.06%. Every own check passed on its layout: scan,
 four-state, flat timing (+10.8 / +2.6 ps; through the ways' pins +57.9 /
 +27.6 ps), clock (taps 7.5 / 6.2 ps, skew 62.4 / 57.3 ps), IR (1.34% /
-1.19%) and targets. The run of release 1.1 from a clean checkout of one
+1.19%), targets and the views' model check. With `--release` the ECO gave
+SIGNOFF FAIL on `ir` alone (30 passed). The run of release 1.1 from a clean checkout of one
 commit (`make clean`, `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1 make signoff`,
 `make views`) has not been made: one after the other its steps take
 about 6 h 40 min, and `make signoff` now runs them side by side; rel8, a
