@@ -73,3 +73,27 @@ read against ``4_1_cts.odb``, FLW-0262). Without a list, the stage runs
 
 On rel7's databases the replay wrote ``3_place.odb`` (d980d6ae) and
 ``4_cts.odb`` (f327b4ec) identical to rel7's byte for byte.
+
+The way of 439a99d rebuilt (wm1)
+--------------------------------
+
+``make way-final`` in a fresh clone of 439a99d, 18:10 to 18:45 (35 min
+16 s) on cores 0-7: every way stage file equal to rel7's byte for byte,
+``4_cts.odb`` (f327b4ec), ``6_final.odb`` (7ed8a5dd), ``6_final.gds``
+(77e8112d) and the hand-off netlist among them; the parasitics differ in
+their ``*DATE`` line alone, and the global and detailed route logs in run
+times alone.
+
+Then ``make signoff SIGNOFF_STEPS="way_views top_flow"`` (``SIGNOFF_CORES=8``,
+cores 0-7), 18:47 to 20:10: the top's flow took 1 h 22 min 35 s and gave
+rel7's top. ``1_synth.v``, ``3_place.odb``, ``6_final.def``,
+``6_final.gds`` and the hand-off netlist are rel7's byte for byte. The
+databases from ``4_cts.odb`` on hold the absolute path of the way's views
+folder (``wm1_build`` against ``rel7_build``, one character longer); with
+that string and its length written as rel7's, ``4_cts``, ``5_1_grt``,
+``5_2_route``, ``5_3_eco``, ``5_4_eco``, ``6_1_fill`` and ``6_final.odb``
+are rel7's byte for byte. The intermediate databases of the global route's
+repair sessions (``5_1_grt_repair_1.odb``, ``5_1_grt_repaired.odb``)
+differ, as they did between rel6 and rel7; the stage after them repeats.
+The logs of the clock, global route, route, ECO and final stages differ
+from rel7's in run times and that path alone.

@@ -146,7 +146,9 @@ mirroring stages set the orientations of rel7's way from committed lists,
 and `make way-final` in a fresh clone of 439a99d (wm1, 35 min 16 s) gave
 every way file of rel7 byte for byte, `6_final.odb` (7ed8a5dd) and
 `6_final.gds` (77e8112d) among them; the parasitics differ in their date
-line alone.
+line alone. The top built on it in the same clone (1 h 22 min 35 s) was
+rel7's: the same DEF, GDS and netlist, and the same databases but for the
+views folder's path.
 
 The way's grid is 1.0's. Putting the stacks' M3 pads on the tracks ended
 the way's detailed route in 8 iterations instead of 30, but that way
