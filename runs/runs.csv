@@ -79,4 +79,8 @@ rel8w,kemi_way,signoff,18.3,n/a,3.3,0,0,2962,"rel8 (fresh clone of 9d90acd, make
 wm1,kemi_way,6_final,5.0,0,5.0,0,0,2962,"make way-final in a fresh clone of 439a99d (mirroring stages replay rel7's orientations), 35 min 16 s on cores 0-7: every way file equal to rel7's byte for byte (6_final.odb 7ed8a5dd, 6_final.gds 77e8112d); parasitics differ in *DATE only; the flow's final figures (SS setup +5.0, FF hold +5.0 ps) are rel7's; its global and detailed route logs differ from rel7's in run times alone, its mirroring logs in the replay"
 eco8,kemi_fre,signoff,12.0,n/a,2.6,n/a,49,7626,"ECO route with every unchanged wire FIXED (952ab9a route) on rel7's top: route 43 min 26 s, router count 0 at the end, 52103 unchanged wires back as released; sign-off (0399b2d config) SIGNOFF FAIL 26 passed: routing (28 shorts, 49 router violations), drc, lvs fail, all against unchanged nets; nets_rerouted 250"
 eco10,kemi_fre,signoff,10.8,n/a,2.6,n/a,0,7626,"ECO at cd22710 on rel7's top from eco8's first route: repair route in its own session (51 markers to 0, 23 unchanged nets moved), 14 SLVT swaps; sign-off SIGNOFF OPEN 30 passed, open ir (tool row 6.92%/6.09%); nets_rerouted 272 of 300, cells added 94, moved 0; drc, lvs, frozen pass; slew 180.7 ps; port skew 23.4 ps; 669.9 mW; own checks pass (flat +10.8/+2.6, clock, scan, four-state, ir 1.34%/1.19%, targets)"
-wm1t,kemi_fre,6_final,14.2,0,2.6,0,0,7621,"make signoff SIGNOFF_STEPS=\"way_views top_flow\" in wm1 (439a99d) on its rebuilt way, cores 0-7: top flow 1 h 22 min 35 s; 1_synth.v, 3_place.odb, 6_final.def, 6_final.gds and netlist equal to rel7's; databases from 4_cts on equal with the views folder path written as rel7's; grt repair intermediates differ as between rel6 and rel7"
+wm1t,kemi_fre,6_final,14.2,0,2.6,0,0,7621,"make signoff SIGNOFF_STEPS=""way_views top_flow"" in wm1 (439a99d) on its rebuilt way, cores 0-7: top flow 1 h 22 min 35 s; 1_synth.v, 3_place.odb, 6_final.def, 6_final.gds and netlist equal to rel7's; databases from 4_cts on equal with the views folder path written as rel7's; grt repair intermediates differ as between rel6 and rel7"
+rel10w,kemi_way,signoff,12.3,n/a,5.0,0,0,2962,"release run of 1.1 (fresh clone of c05d568: make clean, SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1 make signoff, make views; 15 cores): way flow 50 min 52 s, every way file equal to rel7's byte for byte (6_final.odb 7ed8a5dd, 6_final.gds 77e8112d); SIGNOFF PASS 28, --release PASS 29"
+rel10f,kemi_fre,6_final,14.2,0,2.6,0,0,7621,"rel10 top flow (1 h 47 min 29 s): 1_synth.v to 3_place.odb, 6_final.def, 6_final.gds and netlist equal to rel7's; databases from 4_cts on equal to rel7's with the views folder path written as rel7's"
+rel10s,kemi_fre,signoff,8.4,n/a,2.6,0,0,7621,"rel10 top sign-off (37 min 45 s): SIGNOFF OPEN 28 passed, open ir (tool row 6.92%/6.09%); --release FAIL on ir alone, 29 passed; figures as rel7; own checks pass in the run (flat +8.4/+2.6, clock, scan, four-state, ir 1.34%/1.19%, targets, views)"
+rel10e,kemi_fre,signoff,10.8,n/a,2.6,n/a,0,7626,"rel10 ECO of release 1.1 on rel10's top: eco flow 1 h 36 min 7 s (first route 58 min 52 s, repair 51 markers to 0 and 23 unchanged nets moved, 14 SLVT swaps); sign-off (33 min 35 s) SIGNOFF OPEN 29 passed, open ir (tool row); --release FAIL on ir alone, 30 passed; nets_rerouted 272, cells added 94, moved 0; figures as eco10; own checks pass on its layout"

@@ -21,10 +21,10 @@ kemi_fre_eco,exceptions,2
 kemi_fre_eco,hold_slack_ns,0.002578
 kemi_fre_eco,period_ns,0.941
 kemi_fre_eco,power_mw,669.85
-kemi_fre_eco,setup_slack_ns,0.011976
+kemi_fre_eco,setup_slack_ns,0.01082
 kemi_fre_eco,synth_cells,36753
 kemi_fre_eco,timed_endpoints,45638
-kemi_fre_eco,wire_length_um,504115
+kemi_fre_eco,wire_length_um,504110
 kemi_way,bench_packets_per_cycle,1
 kemi_way,cell_area_um2,2961.71
 kemi_way,core_area_um2,8814.66

@@ -12,65 +12,63 @@ each with 256 records in eight `fakeregfile_128x64` macros, 64 macros in all.
 
 ![Routed top (release run rel7): eight ways, the spine between W3 and W4, pins over the spine](runs/kemi_fre_routed.png)
 
-**Status at release 1.0.1 (run rel7, commit 5c1fe2e): the way is signed
-off; the top is not, with one tool row open and nothing else.** rel7 is
-one `make clean`, `SIGNOFF_RECORD=1 make signoff` and `make views` on a
-fresh clone of 5c1fe2e, with no restart (record
-`runs/kemi_fre/rel7_release.rst`). `kemi_way` gave SIGNOFF PASS (28
-passed) and, with `--release`, SIGNOFF PASS (29 passed). `kemi_fre` gave
-SIGNOFF OPEN: 28 checks passed, DRC and LVS among them, and only `ir` is
-open, as the tool row `kemi_fre:ir` in `signoff/pending` (the command
-feeds each way's current into one row of nodes; our own check `make
-check-ir` reads 1.34% against the top's 2.5%). With `--release`, where
-nothing may be open, the top gave SIGNOFF FAIL on `ir` alone (29 passed).
-Every check of our own passed as a step of rel7: scan, four-state, flat
-timing (setup +8.4 ps, hold +2.6 ps), clock, IR, targets and the views'
-model check.
-Every stage file of the way is the same, byte for byte, as in rel6 and
-in the second clone rel6b, and the top's differ from rel6's only in one
-path string in its databases.
-
-**Release 1.1 (the 0x9100 tag ECO) has no release run yet.** Its ECO on
-release 1.0.1's own top (run eco10, commit cd22710) gave SIGNOFF OPEN: 30
-checks passed, DRC, LVS, `frozen` and the goals among them (272 nets
-rerouted of at most 300), and only `ir` is open, on its tool row, as for
-the top. Every check of our own passed on its layout. The run of 1.1 from
-`make clean` is still to be made; see Release 1.1 below.
+**Status at release 1.1 (run rel10, commit c05d568): the way is signed
+off; the top and its ECO are not, each with one tool row open and nothing
+else.** rel10 is one `make clean`, `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1
+make signoff` and `make views` on a fresh clone of c05d568, with no
+restart (record `runs/kemi_fre/rel10_release.rst`). It rebuilt release
+1.0.1: every way file is rel7's byte for byte, and so are the top's DEF,
+GDS and netlist, and its databases with the views folder's path written
+as rel7's. `kemi_way` gave SIGNOFF PASS (28 passed) and, with
+`--release`, SIGNOFF PASS (29 passed). `kemi_fre` gave SIGNOFF OPEN: 28
+checks passed, DRC and LVS among them, and only `ir` is open, as the
+tool row `kemi_fre:ir` in `signoff/pending` (the command feeds each way's
+current into one row of nodes; our own check `make check-ir` reads 1.34%
+against the top's 2.5%). Release 1.1's functional ECO (the 0x9100 tag),
+made by the same run on that top's routed database, gave SIGNOFF OPEN: 29 checks passed, DRC,
+LVS, `frozen` and the goals among them (94 cells added, none moved, 272
+nets rerouted of at most 300), and only `ir` open, on its tool row
+`kemi_fre_eco:ir`.
+With `--release`, where nothing may be open, the top and the ECO gave
+SIGNOFF FAIL on `ir` alone (29 and 30 passed). Every check of our own
+passed as a step of rel10 on both the released top and the ECO: scan,
+four-state, flat timing, clock, IR, targets and the views' model check.
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV derates and
-28 ps of setup uncertainty, all from the release run rel7 of 1.0.1 (commit
-5c1fe2e) unless the row names another run. Run names refer to
+28 ps of setup uncertainty, all from the release run rel10 of 1.1 (commit
+c05d568) unless the row names another run; its released levels gave the
+figures of rel7, the run of 1.0.1. Run names refer to
 `runs/runs.csv` and the records under `runs/`; rel5 is release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | 1 packet per cycle | 1.0000 (1536 beats in 1536 cycles, every beat evicting) | bench `test=workload` |
-| Way sign-off | SIGNOFF PASS | PASS, 28 passed; `--release` PASS, 29 passed | rel7 |
-| Way setup, hold | >= 0 at SS and FF | +12.3 ps, +5.0 ps (rel6 and rel3 the same; rel5 +20.6, +1.0 before the mirroring fix) | rel7 |
-| Way slew | 320 ps (kit) | 300.9 ps at SS | rel7 |
-| Way static IR drop | 0.5% | 0.183% VDD, 0.162% VSS (1.28 mV) | rel7 |
-| Way power | (reported) | 81.9 mW at TT | rel7 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open: `ir` (tool row); `--release` FAIL on `ir` alone, 29 passed | rel7 |
-| Top setup, hold | >= 0 at SS and FF | +8.4 ps (SS), +2.6 ps (FF) | rel7 |
-| Top slew | 200 ps (SDC) | 180.7 ps at SS | rel7 |
-| Top clock | tree built, port registers near the mean | passes; mean arrival 484.2 ps at SS, port skew 23.3 ps of 47.05 ps, clock slew 26.4 ps of 60 ps | rel7 |
-| Top DRC, LVS | clean | pass (DRC on 213 of 1,065 windows, as the command draws them) | rel7 |
-| Top static IR drop | 2.5% | sign-off 6.92% VDD, 6.09% VSS (tool row); own check 1.34% VDD, 1.19% VSS (`make check-ir`) | rel7 |
-| Static IR drop, both levels | 3% a rail | VDD 0.18% + 1.34% = 1.52%, VSS 0.16% + 1.19% = 1.35% (way sign-off plus our check of the top) | rel7 |
-| Top power | (reported) | 669.8 mW at TT | rel7 |
-| Flat timing, both levels' netlists | >= 0 | setup +8.4 ps (func, SS), hold +2.6 ps (FF); through the ways' pins setup +56.4 ps, hold +27.7 ps | rel7 |
-| Utilization per way at floorplan | 54% | 53.96% (67.716 x 136.620 um die) | rel7 |
-| Channels between ways | at most 12 um | 10.812 um | rel7 |
-| Strip outline | 5:1, die 99,137.1 um2 | 702.054 x 141.210 um (4.97:1, 99,137 um2) | rel7 |
-| SLVT share of cells | at most 32% | 4.20% over both levels (top 2,901 of 48,982 cells, each way 714 of 19,539) | rel7 |
-| Hold buffers | under 10% of cell area | way 5.11%, top 8.06%, both levels 5.83% | rel7 |
-| H-tree tap arrivals | within 20 ps | 7.5 ps at SS, 6.2 ps at FF (both levels flat, extracted) | rel7 |
-| Clock insertion, skew at flops | 595 ps, 100 ps | 556.5 ps at SS; 62.4 ps at SS, 57.5 ps at FF | rel7 |
-| Spine against the ways' mean arrival | (tracked) | spine 3.6 ps early at SS and 16.4 ps at FF (rel5: 21.4 and 22.7 ps) | rel7 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels | rel7 |
-| Release 1.1 ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 30 passed, open: `ir` (tool row); 94 cells added, 0 moved, 272 nets rerouted (goal at most 300); setup +10.8 ps, hold +2.6 ps, slew 180.7 ps | eco10 |
+| Way sign-off | SIGNOFF PASS | PASS, 28 passed; `--release` PASS, 29 passed | rel10 |
+| Way setup, hold | >= 0 at SS and FF | +12.3 ps, +5.0 ps (rel6 and rel3 the same; rel5 +20.6, +1.0 before the mirroring fix) | rel10 |
+| Way slew | 320 ps (kit) | 300.9 ps at SS | rel10 |
+| Way static IR drop | 0.5% | 0.183% VDD, 0.162% VSS (1.28 mV) | rel10 |
+| Way power | (reported) | 81.9 mW at TT | rel10 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open: `ir` (tool row); `--release` FAIL on `ir` alone, 29 passed | rel10 |
+| Top setup, hold | >= 0 at SS and FF | +8.4 ps (SS), +2.6 ps (FF) | rel10 |
+| Top slew | 200 ps (SDC) | 180.7 ps at SS | rel10 |
+| Top clock | tree built, port registers near the mean | passes; mean arrival 484.2 ps at SS, port skew 23.3 ps of 47.05 ps, clock slew 26.4 ps of 60 ps | rel10 |
+| Top DRC, LVS | clean | pass (DRC on 213 of 1,065 windows, as the command draws them) | rel10 |
+| Top static IR drop | 2.5% | sign-off 6.92% VDD, 6.09% VSS (tool row); own check 1.34% VDD, 1.19% VSS (`make check-ir`) | rel10 |
+| Static IR drop, both levels | 3% a rail | VDD 0.18% + 1.34% = 1.52%, VSS 0.16% + 1.19% = 1.35% (way sign-off plus our check of the top) | rel10 |
+| Top power | (reported) | 669.8 mW at TT | rel10 |
+| Flat timing, both levels' netlists | >= 0 | setup +8.4 ps (func, SS), hold +2.6 ps (FF); through the ways' pins setup +56.4 ps, hold +27.7 ps | rel10 |
+| Utilization per way at floorplan | 54% | 53.96% (67.716 x 136.620 um die) | rel10 |
+| Channels between ways | at most 12 um | 10.812 um | rel10 |
+| Strip outline | 5:1, die 99,137.1 um2 | 702.054 x 141.210 um (4.97:1, 99,137 um2) | rel10 |
+| SLVT share of cells | at most 32% | 4.20% over both levels (top 2,901 of 48,982 cells, each way 714 of 19,539) | rel10 |
+| Hold buffers | under 10% of cell area | way 5.11%, top 8.06%, both levels 5.83% | rel10 |
+| H-tree tap arrivals | within 20 ps | 7.5 ps at SS, 6.2 ps at FF (both levels flat, extracted) | rel10 |
+| Clock insertion, skew at flops | 595 ps, 100 ps | 556.5 ps at SS; 62.4 ps at SS, 57.5 ps at FF | rel10 |
+| Spine against the ways' mean arrival | (tracked) | spine 3.6 ps early at SS and 16.4 ps at FF (rel5: 21.4 and 22.7 ps) | rel10 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels | rel10 |
+| Release 1.1 ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, open: `ir` (tool row); `--release` FAIL on `ir` alone, 30 passed; 94 cells added, 0 moved, 272 nets rerouted (goal at most 300); setup +10.8 ps, hold +2.6 ps, slew 180.7 ps | rel10 |
 
 ## Release 1.0
 
@@ -199,26 +197,35 @@ the unchanged nets that it moves are listed as rerouted. In eco10 it found
 which let the router move any wire, had moved 56 (record
 `runs/kemi_fre/eco7_release.rst`).
 
-**Release 1.1's ECO is open on the `ir` tool row alone, but release 1.1
-has no release run yet.** The ECO run eco10 (commit cd22710) ran the ECO's
-steps of `make signoff` on release 1.0.1's own top, from eco8's first
-route, and signed it off: SIGNOFF OPEN, 30 passed, with `ir` open on its
-row. It changed 6 registers, added 94 cells between x 316.8 and 349.4 um
-and y 120.2 and 136.1 um (under the packet pins, where the spine's top rows
-stand at about 100%; picture `runs/kemi_fre/eco10_region.png`), swept 43,
-moved none, rerouted 272 nets and put 14 cells on SLVT. Against the
-released top's sign-off: setup +10.8 ps against +8.4 ps, hold +2.6 ps and
-worst slew 180.7 ps as released, port skew 23.4 ps, 669.9 mW, top hold
-buffers 8.05% against 8.06%. Every own check passed on its layout: scan,
-four-state, flat timing (+10.8 / +2.6 ps; through the ways' pins +57.9 /
-+27.6 ps), clock (taps 7.5 / 6.2 ps, skew 62.4 / 57.3 ps), IR (1.34% /
-1.19%), targets and the views' model check. With `--release` the ECO gave
-SIGNOFF FAIL on `ir` alone (30 passed). The run of release 1.1 from a clean checkout of one
-commit (`make clean`, `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1 make signoff`,
-`make views`) has not been made: one after the other its steps take
-about 6 h 40 min, and `make signoff` now runs them side by side; rel8, a
-first such run, was stopped when its way did not repeat the released way
-(Release 1.0.1 above).
+**Release 1.1 is the run rel10 (commit c05d568); its ECO is open on the
+`ir` tool row alone.** rel10 is one `make clean`, `SIGNOFF_RECORD=1
+SIGNOFF_RELEASE=1 make signoff` and `make views` on a fresh clone of
+c05d568 with an empty `build/`, with no restart and no file changed
+(record `runs/kemi_fre/rel10_release.rst`, step table
+`runs/kemi_fre/rel10_summary.txt`, sign-off lines
+`runs/kemi_fre/rel10_signoff_excerpt.txt`). It rebuilt release 1.0.1's
+way and top (their files are rel7's) and made the ECO on that top's
+routed database. The ECO's sign-off gave SIGNOFF OPEN, 29 passed, with
+`ir` open on its row (6.92% and 6.09%, the released top's figures) and
+`record` not compared since the run recorded. It changed 6 registers,
+added 94 cells between x 316.8 and 349.4 um and y 120.2 and 136.1 um
+(under the packet pins, where the spine's top rows stand at about 100%;
+picture `runs/kemi_fre/eco10_region.png`, which rel10 drew again byte for
+byte), swept 43, moved none, rerouted 272 nets and put 14 cells on SLVT.
+Against the released top's sign-off in the same run: setup +10.8 ps
+against +8.4 ps, hold +2.6 ps and worst slew 180.7 ps as released, port
+skew 23.4 ps against 23.3 ps, 669.9 mW, top hold buffers 8.05% against
+8.06%. Every own check passed on its layout: scan, four-state, flat
+timing (+10.8 / +2.6 ps; through the ways' pins +57.9 / +27.6 ps), clock
+(taps 7.5 / 6.2 ps, skew 62.4 / 57.3 ps), IR (1.34% / 1.19%), targets and
+the views' model check. With `--release` the ECO gave SIGNOFF FAIL on `ir` alone (30 passed). These
+are eco10's figures, the ECO run before it on release 1.0.1's top.
+
+Release 1.1's hand-off views are in `build/eco/views/`: the top's written
+from the ECO's final database by step `eco_views`, beside the way's as
+released in 1.0.1 (in rel10 the same files as `build/views/`, the
+constraints but for their date line), with the items listed under Release
+1.0.
 
 ## RTL freeze
 
@@ -271,30 +278,33 @@ another configuration, so its `record` check may read `runs/signoff.csv`
 while that run rewrites it. The record items of a release run are therefore
 read after the run, and a run record says which figures they compared.
 
-| Step | Runs | Time in rel7 |
+| Step | Runs | Time in rel10 |
 |---|---|---|
-| `way_flow` | `make way-final`, synthesis to `build/kemi_way/6_final.gds` | 53 min 41 s |
-| `way_signoff` | `signoff run signoff/kemi_way.toml --out build/signoff/kemi_way` | 9 min 13 s |
-| `way_views` | `make build/views/kemi_way_views.done`, the routed way's LEF and SS, TT and FF Liberty in `build/views`, written only when older than the way's final data | 1 min 5 s |
-| `top_flow` | `make top-final`, synthesis to `build/kemi_fre/6_final.gds` with the ways merged | 2 h 19 min 34 s |
-| `top_signoff` | `signoff run signoff/kemi_fre.toml --out build/signoff/kemi_fre` | 37 min 41 s (drc ended last) |
-| `scan` | `make check-scan`, scan shift through every chain of both final netlists | 2 min 51 s |
+| `way_flow` | `make way-final`, synthesis to `build/kemi_way/6_final.gds` | 50 min 52 s |
+| `way_signoff` | `signoff run signoff/kemi_way.toml --out build/signoff/kemi_way` | 6 min 56 s |
+| `way_views` | `make build/views/kemi_way_views.done`, the routed way's LEF and SS, TT and FF Liberty in `build/views`, written only when older than the way's final data | 44 s |
+| `top_flow` | `make top-final`, synthesis to `build/kemi_fre/6_final.gds` with the ways merged | 1 h 47 min 29 s |
+| `top_signoff` | `signoff run signoff/kemi_fre.toml --out build/signoff/kemi_fre` | 37 min 45 s (drc ended last) |
+| `scan` | `make check-scan`, scan shift through every chain of both final netlists | 2 min 44 s |
 | `four_state` | `make check-four-state`, the Icarus run in which no control output may be unknown after reset | 3 s |
-| `flat_timing` | `make check-flat-timing`, both levels flat in OpenSTA with sign-off's netlists and parasitics | 4 min 35 s |
-| `clock` | `make check-clock`, tap arrivals, insertion, skew and neighbor hold of the final top at SS and FF | 5 min 45 s |
-| `ir` | `make check-ir`, the top's static drop with each way's current spread along its supply pins | 2 min 41 s |
-| `targets` | `make check-targets`, utilization, channels, SLVT share and hold buffers | 16 s |
-| `views` | `make views check-views`, the hand-off views and the comparison of each model with its netlist | 10 min 33 s |
-| `eco_source` | `make eco-source`, release 1.1's patched copy | (eco7b: 8 s) |
-| `eco_flow` | `make eco-final`, the layout ECO on the released top's routed database, at 4 threads | (eco8's first route 43 min 26 s; eco10 from the repair route on, 24 min 11 s) |
-| `eco_signoff` | `signoff run signoff/kemi_fre_eco.toml --out build/signoff/kemi_fre_eco` | (eco10: 28 min 28 s) |
-| `eco_scan` to `eco_targets` | the six checks above on the ECO's layout, into `build/checks_eco/` | (eco10: 9 s to 3 min 54 s each, side by side) |
-| `eco_views` | `make eco-views eco-check-views`, the top's views from the ECO, into `build/eco/views/` | (eco7: 11 min 9 s) |
+| `flat_timing` | `make check-flat-timing`, both levels flat in OpenSTA with sign-off's netlists and parasitics | 4 min 27 s |
+| `clock` | `make check-clock`, tap arrivals, insertion, skew and neighbor hold of the final top at SS and FF | 5 min 55 s |
+| `ir` | `make check-ir`, the top's static drop with each way's current spread along its supply pins | 2 min 43 s |
+| `targets` | `make check-targets`, utilization, channels, SLVT share and hold buffers | 13 s |
+| `views` | `make views check-views`, the hand-off views and the comparison of each model with its netlist | 11 min 23 s |
+| `eco_source` | `make eco-source`, release 1.1's patched copy | 7 s |
+| `eco_flow` | `make eco-final`, the layout ECO on the released top's routed database, at 4 threads | 1 h 36 min 7 s |
+| `eco_signoff` | `signoff run signoff/kemi_fre_eco.toml --out build/signoff/kemi_fre_eco` | 33 min 35 s (drc ended last) |
+| `eco_scan` to `eco_targets` | the six checks above on the ECO's layout, into `build/checks_eco/` | eco_scan 2 min 27 s, eco_four_state 3 s, eco_flat_timing 3 min 50 s, eco_clock 4 min 57 s, eco_ir 2 min 9 s, eco_targets 11 s |
+| `eco_views` | `make eco-views eco-check-views`, the top's views from the ECO, into `build/eco/views/` | 9 min 22 s |
+| `way_release` | `signoff run --release` on the way, into `build/signoff_release/`, with `SIGNOFF_RELEASE=1` | 6 min 40 s |
+| `top_release` | `signoff run --release` on the top, into `build/signoff_release/`, with `SIGNOFF_RELEASE=1` | 34 min 1 s |
+| `eco_release` | `signoff run --release` on the ECO, into `build/signoff_release/`, with `SIGNOFF_RELEASE=1` | 33 min 8 s |
 
-rel7 ran for 4 h 28 min of steps in one invocation, on eleven of the
-machine's cores beside other work (record `runs/kemi_fre/rel7_release.rst`,
-summary `runs/kemi_fre/rel7_summary.txt`); its commit had no ECO steps yet.
-`make signoff` exits non-zero, since the top's step is open. The flows run
+rel10 ran for 4 h 57 min 42 s of steps in one invocation on all fifteen
+cores, the release bars among them (record `runs/kemi_fre/rel10_release.rst`,
+summary `runs/kemi_fre/rel10_summary.txt`); rel7, without the ECO's steps,
+had taken 4 h 28 min on eleven. `make signoff` exits non-zero, since the top's step is open. The flows run
 their OpenROAD stages at 8 threads, the ECO's at 4. `make release-check`
 then runs `signoff run --release` on both levels and on the ECO, each into
 `build/signoff_release/`.
@@ -320,9 +330,9 @@ runs some of the steps, for example `make signoff SIGNOFF_STEPS="scan targets"`.
 
 - The top is not signed off: the sign-off's IR run feeds each way's
   current into one row of nodes at the middle of its supply pins and reads
-  6.92% on VDD and 6.09% on VSS (rel7, as in rel5, tr7 and rel1, under
-  signoff 1.6d). That row is open as a tool row in `signoff/pending`, and
-  `make check-ir` stands in for it: 1.34% and 1.19% in rel7 (1.39% and 1.12% in rel5) (record
+  6.92% on VDD and 6.09% on VSS (rel10 and rel7, as in rel5, tr7 and
+  rel1, under signoff 1.6d; the same on the ECO). That row is open as a tool row in `signoff/pending`, and
+  `make check-ir` stands in for it: 1.34% and 1.19% in rel10 and rel7 (1.39% and 1.12% in rel5) (record
   `runs/kemi_fre/ir_top_grid.rst`, with the resistances of both, which are
   the same). Our check spreads the current evenly along the pins, which is
   closer to the way's cells but still not their placement.
@@ -387,13 +397,18 @@ runs some of the steps, for example `make signoff SIGNOFF_STEPS="scan targets"`.
   way's latency span in its views, not at the ways' registers' mean
   arrival, so the balance follows the way's views. Skew at the flops read
   62.4 ps at SS against the limit of 100 ps.
-- Release 1.1 has no run of its own from `make clean` yet (see Release
-  1.1). The ECO's route relies on the detailed router's handling of FIXED
+- The ECO's route relies on the detailed router's handling of FIXED
   wires: it does not count the markers left against them, so the repair
-  route in a session of its own is what clears them (eco10: 51 markers,
-  23 unchanged nets moved). The sign-off counts 272 rerouted nets, 250 for
-  the change and 22 more, where the repair moved 23; the difference was
-  not looked into (record `runs/kemi_fre/eco10_route.rst`).
+  route in a session of its own is what clears them (rel10 as eco10: 51
+  markers, 23 unchanged nets moved). The sign-off counts 272 rerouted
+  nets where the released and final DEF differ in 273 (43 removed, 94
+  added, 113 reconnected, 23 moved); one moved net, `net9765`, has its
+  released segments and vias in another order, and the counts agree with
+  a sign-off that compares wires as sets, which was not read in the
+  command (record `runs/kemi_fre/rel10_release.rst`).
+- The release run of 1.1 takes 4 h 58 min (rel10) on fifteen cores, most of a
+  working session; the ECO's first route took 58 min 52 s in rel10 beside
+  the top's sign-off and checks, against 43 min 26 s in eco8.
 - A register that met setup at placement can miss it after routing; the
   routed ECO then delays its clock by the tree's rule (record
   `runs/kemi_fre/late_port_registers.rst`).
