@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by reading
 it and working concrete cases through it. A second review of the plan later
 added six cases (R1 to R6), and the revised plan, with its two-stage decision,
 export delay line and reads through the pipeline, was reviewed again in the
-same way (R7 to R18). Each finding below held for the plan as it then stood,
+same way (R7 to R18). The plan for release 1.2, which gates the register
+files' clocks, was reviewed against the flow and the release 1.1 ECO
+(PR1 to PR3). Each finding below held for the plan as it then stood,
 and the plan and the interface were changed as shown. Bench runs are
 named by their plusargs.
 
@@ -157,3 +159,18 @@ named by their plusargs.
      - The macro's Liberty is typical only, and the plan's texts disagreed on command timing, the flush length and several reset and frame cases.
      - Macro paths are marked as estimates. The interface now fixes the stamp phase, ``CLEAN`` after reset, the first packet after reset, bad targets, flush completion and partly covered slots.
      - ``test=reset``, ``test=config``
+   * - PR1
+     - high
+     - The way's clock tree script took every macro clock pin off the clock, built the tree and hung both pins of each macro on a BUFx8 of the ungated tree. With the bank gates in the netlist the gates would then drive nothing, all 16 pins would stay clocked (about 82 mW a way against 60.0), and ``equiv`` and ``rtl`` would fail on macros clocked from plain ``clk``.
+     - The tree script builds each gated net by hand: the gate at its bank's pins, a BUFx8 beside it and a BUFx4 at each pin, with the gate hung on the tap that lands the macros at the mean flop arrival. A check in the clock tree and final stages fails when a macro clock pin is not behind its own bank's gate; it failed on a copy of the clock tree database with one ``wclk`` moved back to the ungated tree (record ``runs/kemi_way/w9_gated_way.rst``).
+     - the way's ``equiv``, ``rtl`` and ``power``; the flow check
+   * - PR2
+     - medium
+     - ICGx1 reaches the 60 ps clock slew limit at about 5 fF at SS and cannot drive a 25 fF macro pin. Behind a buffer level the gate leads the macro by about 115 ps at SS, not by the gate alone, and the hash-to-enable path loses that much.
+     - The lead is stated as the gate and two buffer levels. The enables' setup slack at SS is measured at the clock tree stage on placement parasitics and stands in the plan's port budgets. The wrapper keeps ICGx1, which the bench's gate model covers.
+     - the way's ``4_cts.gates.rpt``; ``electrical`` and ``slack`` of the way's sign-off
+   * - PR3
+     - medium
+     - The ECO's ``[frozen]`` except list (43 cells) was generated once from eco7's patch report and committed. Nine of its names are repair buffers numbered by that run, so on a top rebuilt on the release 1.2 way the names match nothing and ``frozen`` fails.
+     - ``make`` writes the list from the patch stage's report on the database that the patch changed (``build/eco/kemi_fre_eco.except.toml``), before the ECO's sign-off, and the record gives its count.
+     - the ECO's ``frozen`` on the rebuilt top

@@ -479,7 +479,8 @@ Scan
 
 ``scan_en`` must be 0 in functional mode. While it is 1, every scan flop
 takes the inverted output of the flop before it at each rising edge of
-``clk``, and the clock gates stay open. Chain ``n`` runs from ``scan_in[n]``
+``clk``, and the clock gates stay open, the register files' bank gates
+too. Chain ``n`` runs from ``scan_in[n]``
 to ``scan_out[n]``, and a chain with an odd number of flops returns its data
 inverted. Shift runs at up to 100 MHz (10 ns). The
 chain lengths are in the integration notes (Scan).
@@ -609,6 +610,11 @@ Ports of ``kemi_way``
      - out
      - 256
      -  
+
+A bank's register files are clocked only in the cycles in which the bank
+reads or writes, through one read and one write clock gate a bank. A gated
+edge is one on which the macro would not read or write, so the ports see
+no difference.
 
 The response describes the slot as the macro read it in cycle ``k + 1``. It is
 undefined when a write to the same slot is sampled at the read edge, and the

@@ -46,6 +46,17 @@ macros' separate read and write ports, so a way serves one lookup and one
 write in every cycle. The macro model returns the old word when a read and a
 write meet on one row in one cycle, but the design never uses that result.
 
+Each bank has a read clock gate and a write clock gate, so a macro is
+clocked only in the cycles in which its bank reads or writes. The read gate
+opens for a valid operation whose slot index has the bank's bit 7, and the
+write gate for a commit to the bank or during the table's initialization.
+The macros keep their own read and write enables, so a closed gate only
+removes edges on which the macro would have done nothing. The register
+file's Liberty view charges 1.345 pJ for every edge on ``rclk`` and
+``wclk`` whatever the macro does, which is 2.86 mW a pin at 1.0625 GHz.
+Clocking all 16 pins of a way in every cycle took 45.7 of the way's
+81.9 mW in release 1.1 (record ``runs/kemi_way/w8_way_power.rst``).
+
 Lookup pipeline
 ---------------
 
@@ -321,6 +332,21 @@ Each way builds its own tree from its clock pin. Hold repair may use the
 kit's hold delay cells, because most hold endpoints are scan inputs fed
 straight from the previous flop of a chain.
 
+Inside the way, the tree is built with the register files' clock pins and
+the four bank gates off the clock. Each gate is then placed at the middle
+of its bank's four pins with a BUFx8 beside it, which drives a BUFx4 at
+each macro pin, because ICGx1 reaches the 60 ps clock slew limit at about
+5 fF at SS. The gate is hung on the inner net of the ungated tree whose
+arrival lands the four macros at the mean flop arrival, so the gate's clock
+pin leads the macros by the gate and two buffer levels (about 115 ps at SS
+in run wg1). The commit port registers are taken off the clock in the
+same way and hung on a BUFx8 of their own, and the key gate, whose subtree
+the tree builder makes, is moved to the tap that lands its registers at
+the mean. A check in the way's clock tree stage and final stage fails
+when any macro clock pin is not driven from its own bank's gate through
+buffers alone. In shift mode the gates' test enable keeps every macro
+clocked.
+
 Neighbouring ways share only part of the tree, and W3 and W4 share only the
 root, so hold is closed on every path between neighbours and between the ways
 and the spine, with flat timing across both levels. The targets are tap
@@ -439,6 +465,26 @@ setup uncertainty, 913 ps remain for a path that crosses a way's boundary.
      - 50 ps
      - rest
      - tie cells beside the way
+
+Bank clock gate enables. A bank gate's clock pin leads the macros by the
+gate and its two buffer levels, so its enable has that much less time than
+the macro's own inputs. The read gate's enable ends the hash path, bit 7 of
+the read index. At the clock tree stage of run wg1 (placement parasitics,
+SS) the enables had these setup slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable
+     - Setup slack at SS
+   * - bank 0 read
+     - 77.5 ps
+   * - bank 1 read
+     - 164.8 ps
+   * - bank 0 write
+     - 261.6 ps
+   * - bank 1 write
+     - 271.8 ps
 
 At the top, packet inputs arrive 375 ps and export outputs leave 425 ps after
 the mean clock arrival, as the specification sets. ``m_axis_tready`` is given

@@ -161,6 +161,7 @@ module kemi_way
 
   kemi_way_store u_store (
     .clk(clk),
+    .scan_en(scan_en),
     .read_enable(read_enable),
     .read_index(read_index),
     .data_bank(index[READ_STAGE][INDEX_W-1]),

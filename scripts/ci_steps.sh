@@ -31,7 +31,8 @@ lane_way_function() {
 # release 1.1 ECO: the patched copy of the sources and its function checks
 lane_eco_function() {
   step eco_source make eco-source
-  step eco_function signoff run signoff/kemi_fre_eco.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff_ci/kemi_fre_eco
+  step eco_function signoff run signoff/kemi_fre_eco.toml -j 3 --only lock,design,bench,coverage,mutants \
+    -D except_list=signoff/kemi_fre_eco.no_layout.toml --out build/signoff_ci/kemi_fre_eco
 }
 
 # flow through global placement, then the early checks of both levels

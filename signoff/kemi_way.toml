@@ -99,3 +99,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "muxed-scan flops and chains are added by the flow after synthesis"
+
+# Release 1.2 gates the register file clocks per bank
+[[goal]]
+figure = "power_mw"
+max = 60.0

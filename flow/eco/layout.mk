@@ -40,6 +40,10 @@ $(ECO_BUILD)/2_patch.odb: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/1_synth.v $(ECO_
                           flow/eco/netlist.tcl flow/eco/patch.tcl
 	$(call eco_stage,flow/eco/patch.tcl,2_patch,$(ECO_BUILD)/logs,$(ECO_STAGE_ENV))
 
+# The cells that the patch swept, for the ECO's [frozen] except list
+$(ECO_BUILD)/kemi_fre_eco.except.toml: $(ECO_BUILD)/2_patch.odb flow/eco/except_list.py
+	$(PYTHON) flow/eco/except_list.py $(ECO_BUILD)/reports/2_patch.txt --start $(TOP_BUILD)/6_final.odb --out $@
+
 $(ECO_BUILD)/3_place.odb: $(ECO_BUILD)/2_patch.odb $(TOP_BUILD)/handoff/kemi_fre_SS.spef $(TOP_BUILD)/handoff/kemi_fre_FF.spef \
                           flow/eco/place.tcl flow/eco/timing.tcl flow/kemi_fre/settings.tcl
 	$(call eco_stage,flow/eco/place.tcl,3_place,$(ECO_BUILD)/logs,$(ECO_STAGE_ENV))
@@ -103,7 +107,8 @@ $(ECO_BUILD)/region.png: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/3_place.odb flow/
 	  -r flow/eco/region_picture.py > $(ECO_BUILD)/logs/region_image.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(ECO_BUILD)/logs/region_image.log; exit 1; }
 
-eco-final: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/routed.png $(ECO_BUILD)/region.png $(ECO_BUILD)/reports/released.setup.rpt
+eco-final: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/routed.png $(ECO_BUILD)/region.png $(ECO_BUILD)/reports/released.setup.rpt \
+           $(ECO_BUILD)/kemi_fre_eco.except.toml
 
 # Release 1.1's hand-off views: the top's from the ECO's final data, the
 # way's as released. They are the released views' rules with another

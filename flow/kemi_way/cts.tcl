@@ -13,38 +13,73 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # (51 ohm/um) is close to M2's. M5 has 19 ohm/um.
 set_wire_rc -clock -layer M5
 
-# Register file clock pins
-# Left on the clock, the macros get a tree of their own that is balanced
-# only roughly against the registers, and the flops spread over 75 ps.
-# Their clock pins are taken off the clock while the tree is built.
+# Register file clocks
+# Each bank's read and write gate clocks four macro pins. Left to the tree
+# builder, the gates would be balanced as ordinary sinks and the macros
+# clocked a gate and a subtree after the flops. The gates' clock pins and
+# the macros' clock pins are taken off the clock while the tree is built,
+# and the gated nets are built by hand below.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-    foreach pin {rclk wclk} {
-      [$inst findITerm $pin] disconnect
+set bank_gates {}
+foreach bank {0 1} {
+  foreach kind {read write} {
+    set gate [$block findInst "u_store.g_bank\\\[$bank\\\].u_${kind}_gate.u_icg"]
+    if {$gate eq "NULL"} {
+      utl::error FLW 46 "no $kind gate for bank $bank"
     }
+    set pins {}
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[[$load getInst] getMaster] ne "NULL" && [[[$load getInst] getMaster] isBlock]} {
+        lappend pins $load
+      }
+    }
+    if {[llength $pins] != 4} {
+      utl::error FLW 47 "[$gate getName] clocks [llength $pins] register file pins, expected 4"
+    }
+    foreach pin $pins {
+      $pin disconnect
+    }
+    [$gate findITerm CLK] disconnect
+    lappend bank_gates [list $gate $pins]
   }
 }
 
-# No non-default rule on the tree's upper nets. Their double spacing on 69
-# nets, which meet at the root beside the 16 hash-word gates, made the worst
-# spot of detailed routing. Without it, and with delay cells for hold, the
-# route was clean after 8 iterations (22 minutes). With it, 1,939
-# violations were left after 7 iterations (75 minutes).
+# Port registers on the ungated clock
+# The commit, reset and key-valid registers take their inputs straight from
+# ports whose budgets count from the mean flop arrival, and the tree
+# builder can leave them well after it (46 ps at FF in trial gfd, 43 ps on
+# reset_n in run wg1). They are taken off the clock too and hung on a
+# buffer of their own, whose tap is chosen for the mean.
+set port_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(commit_(valid|way|action|stamp)|reset_n|valid\\?\[1\\?\])} [$inst getName]]
+      && [[$inst getMaster] getType] eq "CORE" && [$inst findITerm CLK] ne "NULL"} {
+    lappend port_pins [$inst findITerm CLK]
+  }
+}
+if {[llength $port_pins] != 48} {
+  utl::error FLW 48 "found [llength $port_pins] port registers on the ungated clock, expected 48"
+}
+set clock_net [[lindex $port_pins 0] getNet]
+foreach pin $port_pins {
+  $pin disconnect
+}
+
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -apply_ndr none
 
-# Each macro then gets a BUFx8 beside its clock pins (50 fF together), fed
-# from a net of the ungated tree. The read address from the hash is the
-# longest path into a macro, so a macro clocked early costs it setup, and
-# one clocked late costs hold buffers on every data and address input. The
-# tap is chosen so that the macro is clocked at the mean flop latency: each
-# buffer is first hung on the nearest net, its own delay and wire are timed,
-# and it then moves to the net whose arrival leaves exactly that much.
+# Each gate then sits at the middle of its four pins with a BUFx8 beside
+# it, which drives a BUFx4 at each pin. ICGx1 reaches the 60 ps slew limit
+# at about 5 fF at SS, so it drives the one buffer alone. The read address
+# from the hash is the longest path into a macro, so a macro clocked early
+# costs it setup, and one clocked late costs hold buffers on every data and
+# address input. The gate's tap is chosen so that the macros are clocked at
+# the mean flop latency: each gate is first hung on the nearest net, the
+# delay of gate, buffers and wire is timed, and it then moves to the net
+# whose arrival leaves exactly that much. The gate's enable then has the
+# gate and two buffer levels less time than the macro's own inputs.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -87,46 +122,146 @@ while {[llength $pending]} {
   }
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-foreach inst $macros {
-  lassign [[$inst findITerm rclk] getAvgXY] found x y
-  set pin_side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
-  set x [expr {$x + $pin_side * round(1.5 * $dbu)}]
-  set name [string map {. _ \\ {} [ _ ] {}} [$inst getName]]_clock
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set clock_net [odb::dbNet_create $block ${name}_net]
-  $clock_net setSigType CLOCK
+proc add_buffer {master name x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm Y] connect $clock_net
-  foreach pin {rclk wclk} {
-    [$inst findITerm $pin] connect $clock_net
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  return $output_net
+}
+
+# Hangs a clock input (a gate's CLK or a buffer's A) on the tap that brings
+# the mean arrival at its sinks closest to the flops' mean: the nearest tap
+# first, to time the chain below it, then the twelve taps that best fit that
+# chain, each timed.
+proc hang {iterm net sinks} {
+  $iterm disconnect
+  $iterm connect $net
+  estimate_parasitics -placement
+  set times {}
+  foreach sink $sinks {
+    lappend times [arrival_ps [get_pins $sink]]
+  }
+  return $times
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc hang_for_mean {iterm x y sinks} {
+  global taps target dbu
+  set ranked [lsort -real -index 0 [lmap tap $taps {
+    lassign $tap net tap_x tap_y arrival
+    list [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}] {*}$tap
+  }]]
+  set nearest [lindex $ranked 0]
+  set chain [expr {[mean [hang $iterm [lindex $nearest 1] $sinks]] - [lindex $nearest 4]}]
+  set wanted [expr {$target - $chain}]
+  set candidates [lrange [lsort -real -index 0 [lmap tap $ranked {
+    lassign $tap distance net tap_x tap_y arrival
+    list [expr {abs($arrival - $wanted) + 0.05 * $distance}] $net
+  }]] 0 11]
+  set best ""
+  set best_error 0
+  foreach candidate $candidates {
+    set error [expr {abs([mean [hang $iterm [lindex $candidate 1] $sinks]] - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best [lindex $candidate 1]
+      set best_error $error
+    }
+  }
+  return [hang $iterm $best $sinks]
+}
+
+proc pin_names {iterms} {
+  return [lmap iterm $iterms {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+}
+
+foreach entry $bank_gates {
+  lassign $entry gate pins
+  set gate_name [string map {. _ \\ {} [ _ ] {}} [$gate getName]]
+
+  # Gate and its buffer at the middle of the pins
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / 4}]
+  set y [expr {$sum_y / 4}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  set trunk [add_buffer BUFx8_ASAP7_75t_L ${gate_name}_clock [expr {$x + round(1.0 * $dbu)}] $y \
+    [[$gate findITerm GCLK] getNet]]
+
+  # A buffer at each pin
+  foreach pin $pins {
+    set inst [$pin getInst]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set pin_side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
+    set name [string map {. _ \\ {} [ _ ] {}} [$inst getName]]_[[$pin getMTerm] getName]_clock
+    $pin connect [add_buffer BUFx4_ASAP7_75t_L $name [expr {$pin_x + $pin_side * round(1.5 * $dbu)}] $pin_y $trunk]
   }
 
-  set wanted ""
-  foreach round {1 2 3} {
-    set best ""
-    set best_cost 0
-    foreach tap $taps {
-      lassign $tap net tap_x tap_y arrival
-      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-      set cost [expr {$wanted eq "" ? $distance : abs($arrival - $wanted) + 0.05 * $distance}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $tap
-        set best_cost $cost
-      }
-    }
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [lindex $best 0]
-    estimate_parasitics -placement
-    set macro_pin [get_pins [$inst getName]/rclk]
-    set chain [expr {[arrival_ps $macro_pin] - [lindex $best 3]}]
-    set wanted [expr {$target - $chain}]
-  }
-  utl::info FLW 45 [format "%s clocked at %.1f ps, flops at %.1f ps" \
-    [$inst getName] [arrival_ps $macro_pin] $target]
+  set macro_times [hang_for_mean [$gate findITerm CLK] $x $y [pin_names $pins]]
+  utl::info FLW 45 [format "%s: gate at %.1f ps, macros at %.1f to %.1f ps, flops at %.1f ps" \
+    [$gate getName] [arrival_ps [get_pins [$gate getName]/CLK]] \
+    [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times] $target]
 }
+
+# Port registers at the mean
+set sum_x 0
+set sum_y 0
+foreach pin $port_pins {
+  lassign [[$pin getInst] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set x [expr {$sum_x / [llength $port_pins]}]
+set y [expr {$sum_y / [llength $port_pins]}]
+set port_net [add_buffer BUFx8_ASAP7_75t_L port_clock $x $y $clock_net]
+foreach pin $port_pins {
+  $pin connect $port_net
+}
+set times [hang_for_mean [[$block findInst port_clock] findITerm A] $x $y [pin_names $port_pins]]
+utl::info FLW 49 [format "%d port registers at %.1f to %.1f ps, flops at %.1f ps" \
+  [llength $port_pins] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target]
+
+# The key registers sit behind the key gate, whose subtree the builder
+# made. The gate is hung again in the same way.
+set key_gate [$block findInst u_key_gate.u_icg]
+set key_sinks {}
+set pending [list [[$key_gate findITerm GCLK] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend key_sinks $iterm
+    }
+  }
+}
+lassign [$key_gate getLocation] x y
+set times [hang_for_mean [$key_gate findITerm CLK] $x $y [pin_names $key_sinks]]
+utl::info FLW 50 [format "%d key registers at %.1f to %.1f ps, flops at %.1f ps" \
+  [llength $key_sinks] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target]
+
 detailed_placement
 
 source flow/common/scan_reorder.tcl
@@ -151,6 +286,8 @@ estimate_parasitics -placement
 repair_timing -setup -verbose
 detailed_placement
 check_placement -verbose
+source flow/kemi_way/macro_clocks.tcl
+check_macro_clocks
 
 # Reports
 estimate_parasitics -placement

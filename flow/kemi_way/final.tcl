@@ -4,6 +4,8 @@ source flow/common/setup.tcl
 source flow/kemi_way/settings.tcl
 read_db build/kemi_way/6_1_fill.odb
 global_connect
+source flow/kemi_way/macro_clocks.tcl
+check_macro_clocks
 write_db build/kemi_way/6_final.odb
 write_def build/kemi_way/6_final.def
 

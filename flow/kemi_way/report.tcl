@@ -78,5 +78,13 @@ proc report_stage {prefix} {
   report_checks -corner fast -path_delay min -group_path_count 20 -format end > $prefix.hold.rpt
   report_checks -corner fast -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $prefix.hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
+
+  # Bank clock gate enables, which close ahead of the macros by the gate
+  # and its buffers
+  set enables [get_pins -quiet u_store.g_bank*.u_*_gate.u_icg/ENA]
+  if {[llength $enables]} {
+    report_checks -corner slow -path_delay max -to $enables -group_path_count 4 -format end > $prefix.gates.rpt
+    report_checks -corner slow -path_delay max -to $enables -fields {fanout cap slew} -digits 1 >> $prefix.gates.rpt
+  }
   write_clock_report $prefix.clock.rpt
 }

@@ -41,11 +41,9 @@ way-place: $(WAY_BUILD)/3_place.odb
 # A pattern in the SDC that matches nothing is only a warning in OpenSTA, so
 # the log is searched for it.
 $(WAY_BUILD)/3_place.odb: $(WAY_BUILD)/2_2_pdn.odb flow/kemi_way/place.tcl flow/kemi_way/kemi_way.sdc \
-                          flow/common/scan_stitch.tcl flow/common/scan_ports.tcl flow/common/mirror.tcl \
-                          flow/kemi_way/mirror_3_place.txt
+                          flow/common/scan_stitch.tcl flow/common/scan_ports.tcl flow/common/mirror.tcl
 	$(call way_stage,flow/kemi_way/place.tcl,3_place)
-	$(call way_stage,flow/common/mirror.tcl,3_place_mirror,MIRROR_FROM=$(WAY_BUILD)/3_1_place.odb MIRROR_TO=$@ \
-	  MIRROR_LIST=flow/kemi_way/mirror_3_place.txt)
+	$(call way_stage,flow/common/mirror.tcl,3_place_mirror,MIRROR_FROM=$(WAY_BUILD)/3_1_place.odb MIRROR_TO=$@)
 	$(call sdc_search,$(WAY_BUILD)/logs/3_place.log) || { rm -f $@; exit 1; }
 
 way-image: $(WAY_BUILD)/placed.png
@@ -65,12 +63,10 @@ way-check: $(WAY_BUILD)/3_place.odb
 # rebuilds from a clean checkout.
 way-cts: $(WAY_BUILD)/4_cts.odb
 
-$(WAY_BUILD)/4_cts.odb: $(WAY_BUILD)/3_place.odb flow/kemi_way/cts.tcl flow/kemi_way/report.tcl \
-                        flow/common/scan_reorder.tcl flow/common/scan_ports.tcl flow/common/mirror.tcl \
-                        flow/kemi_way/mirror_4_cts.txt
+$(WAY_BUILD)/4_cts.odb: $(WAY_BUILD)/3_place.odb flow/kemi_way/cts.tcl flow/kemi_way/report.tcl flow/kemi_way/macro_clocks.tcl \
+                        flow/common/scan_reorder.tcl flow/common/scan_ports.tcl flow/common/mirror.tcl
 	$(call way_stage,flow/kemi_way/cts.tcl,4_cts)
-	$(call way_stage,flow/common/mirror.tcl,4_cts_mirror,MIRROR_FROM=$(WAY_BUILD)/4_1_cts.odb MIRROR_TO=$@ \
-	  MIRROR_LIST=flow/kemi_way/mirror_4_cts.txt)
+	$(call way_stage,flow/common/mirror.tcl,4_cts_mirror,MIRROR_FROM=$(WAY_BUILD)/4_1_cts.odb MIRROR_TO=$@)
 
 way-route: $(WAY_BUILD)/5_2_route.odb
 
@@ -102,10 +98,14 @@ $(WAY_BUILD)/5_3_eco.odb: $(WAY_BUILD)/5_2_route.odb flow/common/eco.tcl flow/co
 	$(call way_stage,flow/common/eco.tcl,5_3_eco,ECO_LEVEL=kemi_way)
 	$(call way_stage,flow/common/eco_apply.tcl,5_3_eco_apply,ECO_LEVEL=kemi_way)
 
-$(WAY_BUILD)/6_1_fill.odb: $(WAY_BUILD)/5_3_eco.odb flow/kemi_way/fill.tcl
+# Hold misses left on the extracted layout get delay cells and a new route
+$(WAY_BUILD)/5_4_eco_hold.odb: $(WAY_BUILD)/5_3_eco.odb flow/kemi_way/eco_hold.tcl
+	$(call way_stage,flow/kemi_way/eco_hold.tcl,5_4_eco_hold)
+
+$(WAY_BUILD)/6_1_fill.odb: $(WAY_BUILD)/5_4_eco_hold.odb flow/kemi_way/fill.tcl
 	$(call way_stage,flow/kemi_way/fill.tcl,6_1_fill)
 
-$(WAY_BUILD)/6_final.odb: $(WAY_BUILD)/6_1_fill.odb flow/kemi_way/final.tcl
+$(WAY_BUILD)/6_final.odb: $(WAY_BUILD)/6_1_fill.odb flow/kemi_way/final.tcl flow/kemi_way/macro_clocks.tcl
 	$(call way_stage,flow/kemi_way/final.tcl,6_final)
 
 # KLayout finds the LEFs from the DEF's folder

@@ -1,0 +1,88 @@
+# kemi_way hold repair on the routed way: a delay cell at each endpoint
+# short of hold, then a detailed route from the kept guides
+
+source flow/common/setup.tcl
+source flow/kemi_way/settings.tcl
+read_db build/kemi_way/5_3_eco.odb
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc flow/kemi_way/kemi_way.sdc
+
+# The threshold swaps keep every net, so their extraction still holds
+read_spef -corner slow build/kemi_way/5_3_eco_extracted.spef
+read_spef -corner fast build/kemi_way/5_3_eco_extracted.spef
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Endpoints short of hold
+# The margin covers the step from this extraction to sign-off's (2.6 ps on
+# the worst path of w5). An endpoint without 40 ps of setup to spare is
+# left to the report, since the delay cell takes from its setup.
+set margin 5.0
+set endpoints {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] ni {D SI}} {
+    continue
+  }
+  set slack [get_property $pin slack_min]
+  if {$slack >= $margin} {
+    continue
+  }
+  if {[get_property $pin slack_max] < 40} {
+    utl::warn FLW 151 [format "%s is short of hold by %.1f ps and has no setup to spare" [get_full_name $pin] $slack]
+    continue
+  }
+  utl::info FLW 152 [format "%s hold slack %.1f ps" [get_full_name $pin] $slack]
+  lappend endpoints $pin
+}
+utl::info FLW 150 "[llength $endpoints] endpoints short of $margin ps of hold"
+
+if {[llength $endpoints]} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
+  foreach pin $endpoints {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+  }
+  set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
+
+  # Only the new cells move. A cell that moves under wires that stay can
+  # lose its pins' access points.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement -max_displacement {20 4}
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Every signal net is routed again from its guides, as the top's routed
+  # ECO does, since routing the changed nets alone stopped on pins without
+  # access points there.
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc build/kemi_way/reports/5_4_eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set markers [detailed_route_num_drvs]
+  if {$markers > 0} {
+    write_db build/kemi_way/5_4_eco_hold_markers.odb
+    utl::error FLW 153 "the hold repair's route left $markers violations"
+  }
+}
+
+check_placement -verbose
+write_db build/kemi_way/5_4_eco_hold.odb
