@@ -251,7 +251,11 @@ while {[llength $pending]} {
     }
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend pending [[$inst findITerm Y] getNet]
+      # The builder's dummy loads drive nothing
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
     } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
       lappend key_sinks $iterm
     }
