@@ -233,7 +233,31 @@ set port_net [add_buffer BUFx8_ASAP7_75t_L port_clock $x $y $clock_net]
 foreach pin $port_pins {
   $pin connect $port_net
 }
-set times [hang_for_mean [[$block findInst port_clock] findITerm A] $x $y [pin_names $port_pins]]
+set sinks [pin_names $port_pins]
+set times [hang_for_mean [[$block findInst port_clock] findITerm A] $x $y $sinks]
+
+# The tree's levels are about 40 ps apart, so the best tap can leave them
+# early (12 ps at SS in run wg2). A BUFx2 ahead of the buffer then stays
+# where it brings them closer.
+set early [expr {$target - [mean $times]}]
+if {$early > 5} {
+  set port_input [[$block findInst port_clock] findITerm A]
+  set tap [$port_input getNet]
+  $port_input disconnect
+  $port_input connect [add_buffer BUFx2_ASAP7_75t_L port_clock_delay $x $y $tap]
+  set delayed [hang_for_mean [[$block findInst port_clock_delay] findITerm A] $x $y $sinks]
+  if {abs($target - [mean $delayed]) < $early} {
+    set times $delayed
+  } else {
+    set delay [$block findInst port_clock_delay]
+    set delay_net [[$delay findITerm Y] getNet]
+    $port_input disconnect
+    $port_input connect $tap
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+    estimate_parasitics -placement
+  }
+}
 utl::info FLW 49 [format "%d port registers at %.1f to %.1f ps, flops at %.1f ps" \
   [llength $port_pins] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target]
 
