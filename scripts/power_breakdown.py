@@ -23,10 +23,10 @@ KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 # ungated clock). The way's clock stage names its own buffers after the
 # register file, or the bank's clock gate, that they drive, flattened as
 # in the database (u_store_g_bank_0_g_macro_0_u_sram_u_macro_clock), with
-# a _clock suffix. Clock gates are taken by their cell (ICG*). The rule
-# is held against the clock network that the sign-off's clock session
-# lists in clocks.log.
-TREE_PREFIXES = ("clkbuf_", "clkload", "delaybuf_")
+# a _clock suffix, and the port registers' buffers port_clock*. Clock
+# gates are taken by their cell (ICG*). The rule is held against the clock
+# network that the sign-off's clock session lists in clocks.log.
+TREE_PREFIXES = ("clkbuf_", "clkload", "delaybuf_", "port_clock")
 
 PARTS = (
     ("macro_clock", "Register file clock pins"),

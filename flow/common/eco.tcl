@@ -6,7 +6,14 @@ source flow/$level/settings.tcl
 if {$level eq "kemi_fre"} {
   source flow/kemi_fre/views.tcl
 }
-read_db build/$level/5_2_route.odb
+# A level may run the swaps again after a later route (ECO_FROM, ECO_STAGE)
+set from build/$level/5_2_route.odb
+set stage 5_3_eco
+if {[info exists ::env(ECO_FROM)]} {
+  set from $::env(ECO_FROM)
+  set stage $::env(ECO_STAGE)
+}
+read_db $from
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 set ::env(SIGNOFF_MODE) func
@@ -16,13 +23,13 @@ read_sdc flow/$level/$level.sdc
 # Extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef build/$level/5_3_eco_extracted.spef
+set spef build/$level/${stage}_extracted.spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
 file mkdir build/$level/reports
-set report build/$level/reports/5_3_eco
+set report build/$level/reports/$stage
 source flow/$level/report.tcl
 report_stage ${report}_before
 
@@ -133,7 +140,7 @@ report_stage ${report}_after
 # The swaps are applied to the routed database in a session of its own,
 # since extract_parasitics drops the router's patches from the wires in
 # memory.
-set stream [open build/$level/5_3_eco_swaps.txt w]
+set stream [open build/$level/${stage}_swaps.txt w]
 foreach inst [$block getInsts] {
   set name [lindex [dict get $before [$inst getName]] 0]
   if {$name ne [[$inst getMaster] getName]} {

@@ -5,11 +5,18 @@ source flow/common/setup.tcl
 if {$level eq "kemi_fre"} {
   source flow/kemi_fre/views.tcl
 }
-read_db build/$level/5_2_route.odb
+# A level may run the swaps again after a later route (ECO_FROM, ECO_STAGE)
+set from build/$level/5_2_route.odb
+set stage 5_3_eco
+if {[info exists ::env(ECO_FROM)]} {
+  set from $::env(ECO_FROM)
+  set stage $::env(ECO_STAGE)
+}
+read_db $from
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set stream [open build/$level/5_3_eco_swaps.txt]
+set stream [open build/$level/${stage}_swaps.txt]
 set swaps 0
 while {[gets $stream line] >= 0} {
   if {[llength $line] != 3} {
@@ -28,4 +35,4 @@ close $stream
 utl::info FLW 98 "applied $swaps threshold swaps"
 
 check_placement -verbose
-write_db build/$level/5_3_eco.odb
+write_db build/$level/$stage.odb

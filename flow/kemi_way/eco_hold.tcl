@@ -21,10 +21,14 @@ foreach inst [$block getInsts] {
 }
 
 # Endpoints short of hold
-# The margin covers the step from this extraction to sign-off's (2.6 ps on
-# the worst path of w5). An endpoint without 40 ps of setup to spare is
-# left to the report, since the delay cell takes from its setup.
-set margin 5.0
+# Every endpoint under 10 ps gets a delay cell. Half of it covers the step
+# from this extraction to sign-off's (2.6 ps on the worst path of w5) and
+# the 4 to 6 ps that a flat top costs inside the way. The other half is for
+# the route below, which moves every wire, clock wires too: in run wg2 it
+# moved hold by up to 4.6 ps on endpoints that it did not touch (copies of
+# g_stage[7], whose clock wires changed). An endpoint without 40 ps of
+# setup to spare is left to the report, since the cell takes from its setup.
+set margin 10.0
 set endpoints {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
   if {[get_property $pin lib_pin_name] ni {D SI}} {

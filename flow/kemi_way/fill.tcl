@@ -1,7 +1,7 @@
 # kemi_way filler cells
 
 source flow/common/setup.tcl
-read_db build/kemi_way/5_4_eco_hold.odb
+read_db build/kemi_way/5_5_eco.odb
 
 # Plain fillers only. Decap cells carry M1 inside the cell that can come
 # too close to wires already routed beside them.

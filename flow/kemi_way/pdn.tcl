@@ -97,7 +97,11 @@ foreach x $strap_x {
     -offset [expr {$x + $strap_width / 2 - $core_left}]
 }
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The stacks' M3 pads sit on the M3 tracks. Off them by 3 nm, a wire two
+# tracks away came 15 nm from a pad, under the 18 nm spacing, and the hold
+# repair's route of run wg2 needed 28 iterations for such markers where the
+# grid on the tracks needed 8 (wg3).
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3}
 
 # Register files
 # Their VDD and VSS pins are M4 bars across the full width, so the M5 straps

@@ -102,7 +102,12 @@ $(WAY_BUILD)/5_3_eco.odb: $(WAY_BUILD)/5_2_route.odb flow/common/eco.tcl flow/co
 $(WAY_BUILD)/5_4_eco_hold.odb: $(WAY_BUILD)/5_3_eco.odb flow/kemi_way/eco_hold.tcl
 	$(call way_stage,flow/kemi_way/eco_hold.tcl,5_4_eco_hold)
 
-$(WAY_BUILD)/6_1_fill.odb: $(WAY_BUILD)/5_4_eco_hold.odb flow/kemi_way/fill.tcl
+# The hold repair's route moves wires, so the swaps run again on its result
+$(WAY_BUILD)/5_5_eco.odb: $(WAY_BUILD)/5_4_eco_hold.odb flow/common/eco.tcl flow/common/eco_apply.tcl
+	$(call way_stage,flow/common/eco.tcl,5_5_eco,ECO_LEVEL=kemi_way ECO_FROM=$< ECO_STAGE=5_5_eco)
+	$(call way_stage,flow/common/eco_apply.tcl,5_5_eco_apply,ECO_LEVEL=kemi_way ECO_FROM=$< ECO_STAGE=5_5_eco)
+
+$(WAY_BUILD)/6_1_fill.odb: $(WAY_BUILD)/5_5_eco.odb flow/kemi_way/fill.tcl
 	$(call way_stage,flow/kemi_way/fill.tcl,6_1_fill)
 
 $(WAY_BUILD)/6_final.odb: $(WAY_BUILD)/6_1_fill.odb flow/kemi_way/final.tcl flow/kemi_way/macro_clocks.tcl
