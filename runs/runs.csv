@@ -84,3 +84,6 @@ rel10w,kemi_way,signoff,12.3,n/a,5.0,0,0,2962,"release run of 1.1 (fresh clone o
 rel10f,kemi_fre,6_final,14.2,0,2.6,0,0,7621,"rel10 top flow (1 h 47 min 29 s): 1_synth.v to 3_place.odb, 6_final.def, 6_final.gds and netlist equal to rel7's; databases from 4_cts on equal to rel7's with the views folder path written as rel7's"
 rel10s,kemi_fre,signoff,8.4,n/a,2.6,0,0,7621,"rel10 top sign-off (37 min 45 s): SIGNOFF OPEN 28 passed, open ir (tool row 6.92%/6.09%); --release FAIL on ir alone, 29 passed; figures as rel7; own checks pass in the run (flat +8.4/+2.6, clock, scan, four-state, ir 1.34%/1.19%, targets, views)"
 rel10e,kemi_fre,signoff,10.8,n/a,2.6,n/a,0,7626,"rel10 ECO of release 1.1 on rel10's top: eco flow 1 h 36 min 7 s (first route 58 min 52 s, repair 51 markers to 0 and 23 unchanged nets moved, 14 SLVT swaps); sign-off (33 min 35 s) SIGNOFF OPEN 29 passed, open ir (tool row); --release FAIL on ir alone, 30 passed; nets_rerouted 272, cells added 94, moved 0; figures as eco10; own checks pass on its layout"
+wg1,kemi_way,5_1_grt,-3.6,n/a,-10.0,0,n/a,n/a,"first gated way (bank clock gates, macro clocks by hand, commit registers at the mean): reset_n clocked 43 ps after the mean at FF, hold -10.0 ps with no setup to spend; stopped at global route"
+wg2,kemi_way,signoff,5.3,n/a,1.4,0,0,2963,"gated way with the 48 port registers and the key gate at the mean: route clean in 10 iterations, hold repair (4 endpoints under 5 ps) and its full route (28 iterations) moved other hold by up to 4.6 ps; flow 77 min 12 s; sign-off 28 passed, failed record only; power 52.84 mW (rel10 81.94)"
+wg3,kemi_way,6_final,2.3,n/a,5.1,0,0,n/a,"wg2 with a BUFx2 ahead of the port registers' buffer and the stacks' M3 pads on the tracks: route clean in 10 iterations, hold repair route in 8 (17 min 29 s); flow 55 min 26 s from the floorplan (synthesis copied from wg2's folder); not signed off"

@@ -1,0 +1,231 @@
+The gated way: bank clock gates, macro clocks and port registers by construction
+===============================================================================
+
+Release 1.2 gates the register files' clocks. ``kemi_way_store`` has a
+read and a write clock gate for each bank (``u_store.g_bank[b].u_read_gate``
+and ``u_write_gate``, ICGx1 through ``kemi_clock_gate``, test enable on
+``scan_en``). The read gate is enabled by the bank's read enable, the write
+gate by its write enable, and the macros keep their own enables. The way's
+function checks (lock, design, bench, coverage, mutants) passed on the new
+RTL with the locked testbench unchanged.
+
+The clock tree stage
+--------------------
+
+The old macro section of ``flow/kemi_way/cts.tcl`` took every macro clock
+pin off the clock and hung both pins of each macro on a BUFx8 of the
+ungated tree, which would have left the four gates driving nothing (PR1).
+It now takes the 16 macro pins and the four gates' clock pins off the clock
+while the tree is built. Each gate is then placed at the middle of its
+bank's four pins with a BUFx8 beside it, since ICGx1 reaches the 60 ps slew
+limit at about 5 fF at SS (its SS table gives 70 ps at 5.76 fF), and the
+BUFx8 drives a BUFx4 at each macro pin. The gate is hung on the inner net of
+the ungated tree that lands its four macros closest to the mean flop
+arrival: the nearest tap first, to time the chain below the gate, then the
+twelve taps whose arrival best fits that chain, each timed.
+
+The same rule now places the port registers. With other placements the
+tree builder had left the key and commit registers up to 46 ps after the
+mean arrival at FF (trials gfa, gfc, gfd, record
+``runs/kemi_way/w7_rebuild.rst``), and in run wg1 the reset register was
+43 ps late at FF after global route (197.1 ps against 154.3 ps), which
+left its hold at -10.0 ps with no setup to spend::
+
+  wg1 5_1_grt  fast hold  reset_n$_DFF_P_/D  -10.01 (VIOLATED)
+               clock network delay 154.3 (launch, the mean) / 197.1 (capture)
+
+The 48 registers that take the commit, reset and key-valid ports
+(``commit_*``, ``reset_n``, ``valid[1]``) are therefore taken off the clock
+with the macros and hung on a BUFx8 of their own (``port_clock``), and the
+key gate, whose subtree the builder makes, is moved to the tap that lands
+its 82 registers at the mean. The tree's levels are about 40 ps apart, so
+in wg2 the best tap left the port registers 11 to 13 ps early. A BUFx2
+(``port_clock_delay``) now goes ahead of the buffer when the best tap
+leaves them more than 5 ps early, and stays only where it brings them
+closer.
+
+.. list-table:: Clock arrivals at SS after the tree (placement parasitics)
+   :header-rows: 1
+
+   * - Run
+     - Flops, mean
+     - Macros (by gate)
+     - Port registers
+     - Key registers
+   * - wg2
+     - 270.7 ps
+     - 268.5 to 274.3 ps
+     - 257.2 to 259.9 ps
+     - 267.4 to 268.3 ps
+   * - wg3
+     - 274.3 ps
+     - 267.8 to 280.4 ps
+     - 276.0 to 278.4 ps
+     - 270.9 to 271.8 ps
+
+Each gate's clock pin leads its macros by about 115 to 120 ps at SS
+(wg2: gates at 148.9 to 158.5 ps, macros at 268.5 to 274.3 ps), the gate
+and two buffer levels (PR2). The enables' setup slack at SS:
+
+.. list-table:: Bank gate enables, setup slack at SS (wg2)
+   :header-rows: 1
+
+   * - Enable
+     - Tree stage
+     - Global route
+     - Extracted, after the swaps
+   * - bank 0 read
+     - 51.7 ps
+     - 31.4 ps
+     - 24.1 ps
+   * - bank 1 read
+     - 187.6 ps
+     - 169.3 ps
+     - 145.5 ps
+   * - bank 0 write
+     - 255.5 ps
+     - 237.8 ps
+     - 224.1 ps
+   * - bank 1 write
+     - 269.0 ps
+     - 255.7 ps
+     - 237.6 ps
+
+The bank 0 read enable is the hash path from ``input_key[12]`` through
+eight XNOR levels to ``bank_read[0]``. Its gate stands at the north bank's
+clock pins, at the far edge from the hash logic.
+
+The check
+---------
+
+``flow/kemi_way/macro_clocks.tcl`` traces each macro's ``rclk`` and
+``wclk`` back through buffers and fails unless it reaches its own bank's
+read or write gate, with at least one buffer between, and each gate's
+clock back to the ``clk`` port. The tree stage and the final stage run it.
+On wg2's ``4_1_cts.odb`` it passed, and with one pin moved back to the
+ungated tree in a scratch session (``u_store.g_bank[1].g_macro[2]`` ``wclk``
+onto the net that feeds ``port_clock``) it failed::
+
+  [INFO FLW-0306] all 16 register file clock pins are behind their bank's gates
+  [WARNING FLW-0301] u_store.g_bank\[1\].g_macro\[2\].u_sram.u_macro/wclk is clocked from port clk, not from u_store.g_bank\[1\].u_write_gate.u_icg
+  [ERROR FLW-0305] 1 register file clock faults
+
+The routed hold repair
+----------------------
+
+``flow/kemi_way/eco_hold.tcl`` (stage ``5_4_eco_hold``) reads the routed
+way after the threshold swaps, with their extraction, gives every D or SI
+endpoint short of its margin a HB1xp67 delay cell, places the new cells
+with every other cell held, and routes every signal net again from the
+kept guides, as the top's routed ECO does. With no endpoint short it
+writes the database unchanged.
+
+In wg2 it mended the four endpoints under 5 ps (3.9 to 4.9 ps, export copy
+stages), but its route moved every wire, clock wires too, and the final
+stage read 1.4 ps on ``g_stage[7].g_copy.copy_q[176]``, which had 5.2 ps
+before. Over the 2,611 endpoints under 20 ps on both sides, the route
+moved hold by 0.0 ps on average (standard deviation 0.8 ps), with the
+largest losses, 3.2 to 4.6 ps, on the ``g_stage[7]`` copies, whose capture
+clock wires had changed. The repair now gives a cell to every endpoint
+under 10 ps (53 in wg2's extraction), and the threshold swaps run again on
+its result (stage ``5_5_eco``).
+
+The supply stacks' M3 pads
+--------------------------
+
+wg3 repeated wg2's flow with the stacks' M3 pads on the tracks
+(``add_pdn_connect -ongrid {M3}``, trial gfv1 of w7). Both first routes
+ended clean in 10 iterations. The hold repair's route ended clean in 8
+iterations (17 min 29 s) on wg3's grid and in 28 (38 min 20 s) on the old
+one, whose last markers were M3 spacing to the VSS pads, the kind that
+stood from iteration 19 to 28 in rel3. The grid on the tracks is kept.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Tree stage, setup / hold
+     - Global route
+     - Detailed route, violations by iteration
+     - Final
+   * - wg1
+     - bank gates, commit registers at the mean
+     - +1.1 / +8.2 ps
+     - -3.6 / -10.0 ps (``reset_n``)
+     - stopped
+     - not run
+   * - wg2
+     - and reset and key-valid registers, twelve candidate taps
+     - +5.4 / +9.9 ps
+     - -0.3 / +7.4 ps
+     - 12,358, 3,807, 3,570, 623, 232, 116, 77, 20, 6, 0; hold repair
+       route 28 iterations
+     - flow +10.2 / +1.4 ps; sign-off below
+   * - wg3
+     - and the BUFx2 ahead of the port buffer, pads on the tracks
+     - +3.6 / +6.9 ps
+     - +2.1 / +7.4 ps
+     - 9,812, 2,363, 2,203, 248, 88, 25, 5, 4, 4, 0; hold repair route 8
+       iterations
+     - flow +2.3 / +5.1 ps
+
+Setup and hold are the worst at SS and at FF. wg1 to wg3 ran
+``make way-final`` in build folders of their own at 8 threads; wg1 was
+stopped at global route.
+
+wg2's sign-off
+--------------
+
+``signoff run signoff/kemi_way.toml`` on wg2's layout passed 28 checks,
+``equiv``, ``rtl``, ``power``, ``clocks``, ``slack``, ``drc`` and ``lvs``
+among them, and failed only ``record``, since the figures moved from
+release 1.1's::
+
+  fail power_mw: 52.84, recorded as 81.94 (within 1.64)
+  fail wire_length_um: 2.0176e+05, recorded as 2.1187e+05 (within 4.24e+03)
+  figures: ... power_mw=52.84 ... setup_slack_ns=0.005349 hold_slack_ns=0.001393
+
+The power goal of at most 60.0 mW passed. The breakdown of wg2's power
+run (``scripts/power_breakdown.py``, record
+``runs/kemi_way/w8_way_power.rst``) against rel10's:
+
+.. list-table:: Way power at TT on the sustained workload
+   :header-rows: 1
+
+   * - Part
+     - rel10 (release 1.1)
+     - wg2
+   * - Register file clock pins
+     - 45.69 mW (16.0 edges a cycle)
+     - 16.89 mW (5.9 edges a cycle)
+   * - Other register file power
+     - 0.16 mW
+     - 0.16 mW
+   * - Register file allowance
+     - 24.00 mW
+     - 24.00 mW
+   * - Registers
+     - 3.94 mW
+     - 3.92 mW
+   * - Clock tree
+     - 4.57 mW
+     - 4.32 mW
+   * - Other logic
+     - 2.52 mW
+     - 2.48 mW
+   * - Leakage
+     - 1.07 mW
+     - 1.07 mW
+   * - Total
+     - 81.94 mW
+     - 52.84 mW
+
+The register file's Liberty view is typical only, so the macro rows are
+estimates.
+
+Not done
+--------
+
+- wg2 is not the release candidate: its grid is the old one and its hold
+  repair's margin was 5 ps. The candidate's fresh builds follow below.
