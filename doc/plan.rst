@@ -340,7 +340,7 @@ each macro pin, because ICGx1 reaches the 60 ps clock slew limit at about
 arrival lands the four macros at the mean flop arrival, so the gate's clock
 pin leads the macros by the gate and two buffer levels (about 115 ps at SS
 in run wg1). The commit port registers are taken off the clock in the
-same way and hung on a BUFx8 of their own, and the key gate, whose subtree
+same way and hung on a BUFx12 of their own, and the key gate, whose subtree
 the tree builder makes, is moved to the tap that lands its registers at
 the mean. A check in the way's clock tree stage and final stage fails
 when any macro clock pin is not driven from its own bank's gate through

@@ -220,6 +220,8 @@ foreach entry $bank_gates {
 }
 
 # Port registers at the mean
+# A BUFx12 drives the 48 clock pins. Behind a BUFx8 five of them had 60.2 ps
+# at TT in run wf1, over the 60 ps clock slew limit.
 set sum_x 0
 set sum_y 0
 foreach pin $port_pins {
@@ -229,7 +231,7 @@ foreach pin $port_pins {
 }
 set x [expr {$sum_x / [llength $port_pins]}]
 set y [expr {$sum_y / [llength $port_pins]}]
-set port_net [add_buffer BUFx8_ASAP7_75t_L port_clock $x $y $clock_net]
+set port_net [add_buffer BUFx12_ASAP7_75t_L port_clock $x $y $clock_net]
 foreach pin $port_pins {
   $pin connect $port_net
 }

@@ -36,7 +36,7 @@ left its hold at -10.0 ps with no setup to spend::
 
 The 48 registers that take the commit, reset and key-valid ports
 (``commit_*``, ``reset_n``, ``valid[1]``) are therefore taken off the clock
-with the macros and hung on a BUFx8 of their own (``port_clock``), and the
+with the macros and hung on a buffer of their own (``port_clock``, a BUFx12), and the
 key gate, whose subtree the builder makes, is moved to the tap that lands
 its 82 registers at the mean. The tree's levels are about 40 ps apart, so
 in wg2 the best tap left the port registers 11 to 13 ps early. A BUFx2
