@@ -47,21 +47,33 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direc
 }
 utl::info FLW 150 "[llength $endpoints] endpoints short of $margin ps of hold"
 
-if {[llength $endpoints]} {
+# Slew
+# The route below lengthens some wires. In run wf1 a BUFx24 net of 86
+# loads went over the kit's 320 ps at FF after it, so every net with a pin
+# over 85% of that limit is repaired here, and such a net alone is reason
+# enough for the route.
+set_max_transition [expr {0.85 * 320}] [current_design]
+set slew_pins [sta::max_slew_violation_count]
+utl::info FLW 154 "$slew_pins pins over 85% of the slew limit"
+
+if {[llength $endpoints] || $slew_pins} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
   global_route -start_incremental
+  repair_design
   unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
   foreach pin $endpoints {
     insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
   }
   set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
 
-  # Only the new cells move. A cell that moves under wires that stay can
-  # lose its pins' access points.
+  # Only new and resized cells move. A cell that moves under wires that
+  # stay can lose its pins' access points.
   set held {}
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
