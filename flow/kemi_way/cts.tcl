@@ -238,30 +238,48 @@ foreach pin $port_pins {
 set sinks [pin_names $port_pins]
 set times [hang_for_mean [[$block findInst port_clock] findITerm A] $x $y $sinks]
 
-# The tree's levels are about 40 ps apart, so the best tap can leave them
-# early (12 ps at SS in run wg2). A BUFx2 ahead of the buffer then stays
-# where it brings them closer.
-set early [expr {$target - [mean $times]}]
-if {$early > 5} {
-  set port_input [[$block findInst port_clock] findITerm A]
-  set tap [$port_input getNet]
-  $port_input disconnect
-  $port_input connect [add_buffer BUFx2_ASAP7_75t_L port_clock_delay $x $y $tap]
-  set delayed [hang_for_mean [[$block findInst port_clock_delay] findITerm A] $x $y $sinks]
-  if {abs($target - [mean $delayed]) < $early} {
-    set times $delayed
-  } else {
-    set delay [$block findInst port_clock_delay]
-    set delay_net [[$delay findITerm Y] getNet]
-    $port_input disconnect
-    $port_input connect $tap
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $delay_net
-    estimate_parasitics -placement
+# The tree's levels are about 40 ps apart, so the best tap alone left them
+# 12 ps early in run wg2, and one BUFx2 ahead of the buffer 12 ps late in
+# wf2. Chains of none to three BUFx2 ahead of it are each hung for the
+# mean, and the closest is kept.
+proc delay_chain {stages x y} {
+  set block [ord::get_db_block]
+  set buffer_input [[$block findInst port_clock] findITerm A]
+  set tap [$buffer_input getNet]
+  for {set stage 1} {[$block findInst port_clock_delay$stage] ne "NULL"} {incr stage} {
+    set tap [[[$block findInst port_clock_delay$stage] findITerm A] getNet]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match port_clock_delay* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  $buffer_input disconnect
+  $buffer_input connect $tap
+  set input $buffer_input
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    $input disconnect
+    $input connect [add_buffer BUFx2_ASAP7_75t_L port_clock_delay$stage $x $y $tap]
+    set input [[$block findInst port_clock_delay$stage] findITerm A]
+  }
+  return $input
+}
+
+set best_stages 0
+set best_error [expr {abs($target - [mean $times])}]
+foreach stages {1 2 3} {
+  set trial [hang_for_mean [delay_chain $stages $x $y] $x $y $sinks]
+  set error [expr {abs($target - [mean $trial])}]
+  if {$error < $best_error} {
+    set best_stages $stages
+    set best_error $error
   }
 }
-utl::info FLW 49 [format "%d port registers at %.1f to %.1f ps, flops at %.1f ps" \
-  [llength $port_pins] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target]
+set times [hang_for_mean [delay_chain $best_stages $x $y] $x $y $sinks]
+utl::info FLW 49 [format "%d port registers at %.1f to %.1f ps behind %d BUFx2, flops at %.1f ps" \
+  [llength $port_pins] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $best_stages $target]
 
 # The key registers sit behind the key gate, whose subtree the builder
 # made. The gate is hung again in the same way.

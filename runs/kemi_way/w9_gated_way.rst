@@ -224,6 +224,33 @@ run (``scripts/power_breakdown.py``, record
 The register file's Liberty view is typical only, so the macro rows are
 estimates.
 
+wf1, the first fresh build
+--------------------------
+
+wf1 was a fresh clone of d27dcaa with an empty build folder and
+``make way-final`` (57 min 51 s beside other runs). Every stage file up to
+``5_3_eco.odb`` equalled wg3's byte for byte, built in another folder from
+the same flow files (wg3's synthesis was copied from wg2's folder, and the
+extraction differs in its date line alone). Its hold repair took the 124
+endpoints under 10 ps, its route ended clean in 8 iterations, and the
+swaps after it put 24 cells on SLVT. The flow's final stage read setup
++5.3 ps and hold +6.2 ps.
+
+Its sign-off passed 26 checks and failed three::
+
+  fail slew/func/TT: 60.186 ps (at most 60), commit_action[1]$_DFF_P_/CLK; 5 of 3853 pins over
+  fail slew/func/FF: 9 pins over; worst _19080_/A2 0.3224 ns (at most 0.32)
+  fail power_mw: 52.963, recorded as 81.94 (within 1.64)
+
+The first is the port registers' clock behind a BUFx8 for 48 pins, now a
+BUFx12. The second is the net of ``place2711``, a BUFx24 with 86 loads,
+whose wires the hold repair's route lengthened: the extraction before it
+had no pin over the limit. The hold repair now repairs every net with a
+pin over 85% of the limit (272 ps) before its route, and such a net starts
+the route on its own. On wf1's ``5_3_eco.odb`` that found the same 9 pins
+and inserted one buffer. The third is ``record``, since the figures moved.
+Setup read +7.8 ps, hold +6.2 ps, and power 52.96 mW.
+
 Not done
 --------
 
