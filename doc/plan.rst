@@ -338,11 +338,12 @@ of its bank's four pins with a BUFx8 beside it, which drives a BUFx4 at
 each macro pin, because ICGx1 reaches the 60 ps clock slew limit at about
 5 fF at SS. The gate is hung on the inner net of the ungated tree whose
 arrival lands the four macros at the mean flop arrival, so the gate's clock
-pin leads the macros by the gate and two buffer levels (about 115 ps at SS
-in run wg1). The commit port registers are taken off the clock in the
-same way and hung on a BUFx12 of their own, and the key gate, whose subtree
-the tree builder makes, is moved to the tap that lands its registers at
-the mean. A check in the way's clock tree stage and final stage fails
+pin leads the macros by the gate and two buffer levels (114 to 121 ps at SS
+in run wg2). The 48 registers that take the commit, reset and key-valid
+ports are taken off the clock in the same way and hung on a BUFx12 of
+their own, behind none to three BUFx2 as the chosen tap needs, and the key
+gate, whose subtree the tree builder makes, is moved to the tap that lands
+its registers at the mean. A check in the way's clock tree stage and final stage fails
 when any macro clock pin is not driven from its own bank's gate through
 buffers alone. In shift mode the gates' test enable keeps every macro
 clocked.
@@ -469,7 +470,7 @@ setup uncertainty, 913 ps remain for a path that crosses a way's boundary.
 Bank clock gate enables. A bank gate's clock pin leads the macros by the
 gate and its two buffer levels, so its enable has that much less time than
 the macro's own inputs. The read gate's enable ends the hash path, bit 7 of
-the read index. At the clock tree stage of run wg1 (placement parasitics,
+the read index. At the clock tree stage of run wg2 (placement parasitics,
 SS) the enables had these setup slacks:
 
 .. list-table::
@@ -478,13 +479,16 @@ SS) the enables had these setup slacks:
    * - Enable
      - Setup slack at SS
    * - bank 0 read
-     - 77.5 ps
+     - 51.7 ps
    * - bank 1 read
-     - 164.8 ps
+     - 187.6 ps
    * - bank 0 write
-     - 261.6 ps
+     - 255.5 ps
    * - bank 1 write
-     - 271.8 ps
+     - 269.0 ps
+
+On wg2's extracted layout the bank 0 read enable kept 24.1 ps (record
+``runs/kemi_way/w9_gated_way.rst``).
 
 At the top, packet inputs arrive 375 ps and export outputs leave 425 ps after
 the mean clock arrival, as the specification sets. ``m_axis_tready`` is given

@@ -74,10 +74,11 @@ lef = "$views/kemi_way.lef"
 gds = "build/kemi_way/6_final.gds"
 lib = { slow = "$views/kemi_way_SS.lib", typical = "$views/kemi_way_TT.lib", fast = "$views/kemi_way_FF.lib" }
 
-# The ways draw their current through the top's grid. The way's own
-# sign-off (w6) gives 82.0 mW at TT.
+# The ways draw their current through the top's grid, each at its own
+# sign-off's figure at TT: 52.84 mW for the gated way of run wg2 (81.94 mW
+# in release 1.1)
 [power]
-macro_mw.kemi_way = 82.0
+macro_mw.kemi_way = 52.84
 
 [[macro]]
 name = "fakeregfile_128x64"

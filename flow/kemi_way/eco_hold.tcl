@@ -39,7 +39,7 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direc
     continue
   }
   if {[get_property $pin slack_max] < 40} {
-    utl::warn FLW 151 [format "%s is short of hold by %.1f ps and has no setup to spare" [get_full_name $pin] $slack]
+    utl::warn FLW 151 [format "%s has %.1f ps of hold and no setup to spare" [get_full_name $pin] $slack]
     continue
   }
   utl::info FLW 152 [format "%s hold slack %.1f ps" [get_full_name $pin] $slack]
