@@ -49,18 +49,53 @@ utl::info FLW 150 "[llength $endpoints] endpoints short of $margin ps of hold"
 
 # Slew
 # The route below lengthens some wires. In run wf1 a BUFx24 net of 86
-# loads went over the kit's 320 ps at FF after it, so every net with a pin
-# over 85% of that limit is repaired here, and such a net alone is reason
+# loads went over the kit's 320 ps at FF after it, and repair_design after
+# the incremental route start saw one such net of the 32 pins over 85%
+# (wf2), since it reads its own wire estimates. Each net with a load over
+# 85% of the limit on this extraction therefore gets a BUFx12 at the middle
+# of its loads over, which drives those loads. Such a net alone is reason
 # enough for the route.
 set_max_transition [expr {0.85 * 320}] [current_design]
-set slew_pins [sta::max_slew_violation_count]
-utl::info FLW 154 "$slew_pins pins over 85% of the slew limit"
+set report build/kemi_way/reports/5_4_eco_hold_slew.rpt
+report_check_types -max_slew -violators > $report
+set stream [open $report]
+set listed [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} [read $stream]]
+close $stream
+if {[llength $listed] / 2 != [sta::max_slew_violation_count]} {
+  utl::error FLW 155 "$report lists [expr {[llength $listed] / 2}] slew violations, the timer counts [sta::max_slew_violation_count]"
+}
+set far_loads [dict create]
+foreach {line name} $listed {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin] || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+utl::info FLW 154 "[expr {[llength $listed] / 2}] pins over 85% of the slew limit, [dict size $far_loads] nets to mend"
 
-if {[llength $endpoints] || $slew_pins} {
+proc pin_center {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+if {[llength $endpoints] || [dict size $far_loads]} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
   global_route -start_incremental
-  repair_design
+  dict for {net loads} $far_loads {
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      lassign [pin_center $load] load_x load_y
+      set x [expr {$x + $load_x / [llength $loads]}]
+      set y [expr {$y + $load_y / [llength $loads]}]
+    }
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_slew -net_name eco_slew_net
+    utl::info FLW 156 [format "%s: a BUFx12 at %.1f %.1f um drives %d loads" $net $x $y [llength $loads]]
+  }
   unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
   foreach pin $endpoints {
     insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
