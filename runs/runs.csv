@@ -87,3 +87,6 @@ rel10e,kemi_fre,signoff,10.8,n/a,2.6,n/a,0,7626,"rel10 ECO of release 1.1 on rel
 wg1,kemi_way,5_1_grt,-3.6,n/a,-10.0,0,n/a,n/a,"first gated way (bank clock gates, macro clocks by hand, commit registers at the mean): reset_n clocked 43 ps after the mean at FF, hold -10.0 ps with no setup to spend; stopped at global route"
 wg2,kemi_way,signoff,5.3,n/a,1.4,0,0,2963,"gated way with the 48 port registers and the key gate at the mean: route clean in 10 iterations, hold repair (4 endpoints under 5 ps) and its full route (28 iterations) moved other hold by up to 4.6 ps; flow 77 min 12 s; sign-off 28 passed, failed record only; power 52.84 mW (rel10 81.94)"
 wg3,kemi_way,6_final,2.3,n/a,5.1,0,0,n/a,"wg2 with a BUFx2 ahead of the port registers' buffer and the stacks' M3 pads on the tracks: route clean in 10 iterations, hold repair route in 8 (17 min 29 s); flow 55 min 26 s from the floorplan (synthesis copied from wg2's folder); not signed off"
+wf1,kemi_way,signoff,7.8,n/a,6.2,0,0,2943,"fresh clone of d27dcaa: files equal to wg3's through 5_3_eco; hold repair 124 endpoints; flow 57 min 51 s; sign-off 26 passed, failed clocks (port registers' BUFx8, 60.2 ps at TT), electrical (net2710 322 ps at FF) and record; power 52.96 mW"
+wf2,kemi_way,signoff,2.8,n/a,7.0,0,0,2941,"fresh clone of 8b7ae75, with wf3 beside it (files equal through 5_3_eco, wf3 then stopped): port registers 11-14 ps late, hold repair 126 endpoints; flow 81 min 26 s under load; sign-off 27 passed, failed electrical (net2710 320.8 ps at FF) and record; power 52.96 mW"
+wg2t,kemi_fre,6_final,11.4,n/a,3.0,0,0,n/a,"top from frozen RTL on wg2's way views (make signoff SIGNOFF_STEPS=way_views top_flow): 2 h 51 min beside way runs; ECO patch stage on it: except list of 40 cells; top sign-off started, 26 checks passed when the session ended its work"

@@ -251,8 +251,66 @@ the route on its own. On wf1's ``5_3_eco.odb`` that found the same 9 pins
 and inserted one buffer. The third is ``record``, since the figures moved.
 Setup read +7.8 ps, hold +6.2 ps, and power 52.96 mW.
 
+wf2 and wf3, two fresh builds of 8b7ae75
+----------------------------------------
+
+wf2 and wf3 were fresh clones of 8b7ae75 (BUFx12 for the port registers,
+slew repair before the hold repair's route), each with an empty build
+folder and ``make way-final`` at 8 threads, side by side. Every stage file
+from ``1_synth.v`` to ``5_3_eco.odb`` was the same in both, byte for byte
+(``4_cts.odb`` ca60f642, ``5_2_route.odb`` 2170a499, ``5_3_eco.odb``
+8635dd08). wf3 was then stopped to free the machine, so the stages after
+``5_3_eco`` were built once.
+
+With the BUFx12 the single BUFx2 rule left the port registers 11 to 14 ps
+late (285.8 to 288.4 ps against 274.3 ps), and the extracted way had
+-7.2 ps of hold at FF on ``reset_n`` and the commit registers, which the
+hold repair mended (126 endpoints; its route clean in 9 iterations). The
+flow ended at setup +8.7 ps and hold +7.0 ps. The sign-off passed 27
+checks, ``clocks`` among them, and failed two::
+
+  fail slew/func/FF: 4 pins over; worst _19090_/B 0.321 ns (at most 0.32), _19080_/A2 0.3208 ns (at most 0.32)
+  fail power_mw: 52.957, recorded as 81.94 (within 1.64)
+
+Setup read +2.8 ps and hold +7.0 ps. ``repair_design`` after the start of
+the incremental route had seen one of the 32 pins over 85% of the limit,
+since it reads its own wire estimates, and net2710 (``place2711``, BUFx24,
+86 loads) ended at 320.8 ps. Two changes followed, neither yet through a
+whole flow:
+
+- The hold repair now gives every net with loads over 85% of the limit on
+  its extraction a BUFx12 at the middle of those loads. On wf2's
+  ``5_3_eco.odb`` it found net2710 and placed the buffer for its 32 far
+  loads at 5.4, 64.1 um; that session was stopped in its route.
+- None to three BUFx2 go ahead of the port registers' buffer, each chain
+  hung for the mean and the closest kept. On wf2's placement the tree
+  stage alone gave 271.0 to 273.5 ps behind one BUFx2 with another tap,
+  against the flops' 274.3 ps.
+
+The top on wg2's way
+--------------------
+
+``make signoff SIGNOFF_STEPS="way_views top_flow"`` built the top from its
+frozen RTL on wg2's views in 2 h 51 min beside the way runs (flow: setup
++11.4 ps at SS, hold +3.0 ps at FF). The ECO's patch stage on that top
+wrote an except list of 40 cells (``build/eco/kemi_fre_eco.except.toml``,
+made by ``make``; release 1.1's committed list had 43 on rel7's top). The
+top's sign-off on it had passed 26 checks, ``power``, ``slack``,
+``clocks``, ``equiv``, ``rtl``, ``lvs`` and ``mutants`` among them, when
+this record was written; its end, with ``drc`` and ``ir``, was not waited
+for. Its instance table adds 13.81 mW to the eight ways at 52.84 mW each.
+The ECO's layout was not run on it.
+
 Not done
 --------
 
-- wg2 is not the release candidate: its grid is the old one and its hold
-  repair's margin was 5 ps. The candidate's fresh builds follow below.
+- No build of the current flow files (3850f9a and the slew rule) has run
+  through to sign-off. The candidate needs one fresh build, its sign-off,
+  and the way's power written into the top's configuration before the
+  release run.
+- Stage files after ``5_3_eco.odb`` were compared between no two builds.
+- The ECO's layout and its ``frozen`` check on a rebuilt top were not run.
+- A mutant of the top's run, ``read_enable`` stuck at 1 in
+  ``bank_read[0]`` of ``kemi_way_store``, survives: a bank read in a cycle
+  without an operation is never used. It was already a line of release
+  1.1; the mutants check passed. The bench is locked, so no test was added.
