@@ -281,10 +281,19 @@ On the first gated way that ran to sign-off (run wg2, record
 +1.4 ps and 52.84 mW against the goal of 60.0 mW (5.9 of 16 macro clock
 pins active a cycle). It failed only `record`, since its figures moved
 from release 1.1's. wg2 used the old grid and a hold margin that its
-route then undid in part, so it is not the candidate. Not done yet: the
-candidate way's sign-off, two fresh builds of it compared byte for byte,
-the top rebuilt on its views and signed off, the ECO on that top, and the
-release run.
+route then undid in part, so it is not the candidate. Two later fresh
+builds (wf1, and wf2 beside wf3) gave the same stage files byte for byte
+through `5_3_eco.odb` in separate clones, and their sign-offs (26 and 27
+passed, 52.96 mW) failed on clock slew at the port registers (now a
+BUFx12) and on one data net at 320.8 to 322 ps after the hold repair's
+route (now buffered before it); those two fixes and a delay chain that
+lands the port registers at the mean have not run through a whole flow.
+The top was rebuilt from its frozen RTL on wg2's way (flow setup +11.4 ps,
+hold +3.0 ps), and the ECO's patch stage on it wrote an except list of 40
+cells; that top's sign-off and the ECO's layout were not finished. Not
+done yet: a sign-off of the current way, the top and ECO signed off on
+it, and the release run. `signoff/pending` lists the way's open
+`electrical` and `record` rows beside the top's and ECO's `ir` tool rows.
 
 ## RTL freeze
 
