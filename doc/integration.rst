@@ -30,9 +30,11 @@ Static IR drop of the top (``make check-ir``)              1.39% on VDD, 1.12% o
 Static IR drop of a way (sign-off)                         0.18% on VDD, 0.16% on VSS                  rel5
 =========================================================  ==========================================  =====
 
-The ways' power is the 82.0 mW a way that the top's sign-off configuration
-gives each instance, from the way's own sign-off run (81.9 mW in rel1,
-rel2, rel3 and rel5).
+The ways' power is the figure that the top's sign-off configuration gives
+each instance, from the way's own sign-off run: 82.0 mW a way in release
+1.0.1 and 1.1 (81.9 mW in rel1, rel2, rel3, rel5 and rel10). From release
+1.2, ``make way-power`` writes it from the way's sign-off report on the
+way's GDS that the top reads (52.84 mW on the gated way of run wg2).
 
 Outline
 -------

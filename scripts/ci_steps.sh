@@ -21,7 +21,8 @@ step() {
 # function checks of each level with coverage, which joined at RTL freeze;
 # the way is tested where it stands
 lane_top_function() {
-  step function_top signoff run signoff/kemi_fre.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff_ci/kemi_fre
+  step function_top signoff run signoff/kemi_fre.toml -j 4 --only lock,design,bench,coverage,mutants \
+    -D way_power=signoff/kemi_way_power.no_layout.toml --out build/signoff_ci/kemi_fre
 }
 
 lane_way_function() {
@@ -32,7 +33,8 @@ lane_way_function() {
 lane_eco_function() {
   step eco_source make eco-source
   step eco_function signoff run signoff/kemi_fre_eco.toml -j 3 --only lock,design,bench,coverage,mutants \
-    -D except_list=signoff/kemi_fre_eco.no_layout.toml --out build/signoff_ci/kemi_fre_eco
+    -D except_list=signoff/kemi_fre_eco.no_layout.toml -D way_power=signoff/kemi_way_power.no_layout.toml \
+    --out build/signoff_ci/kemi_fre_eco
 }
 
 # flow through global placement, then the early checks of both levels

@@ -154,6 +154,13 @@ eco_keep="-o build/kemi_fre/6_final.odb -o build/kemi_fre/6_final.gds -o build/k
 eco_checks=(CHECKS=build/checks_eco CHECK_TOP_NAME=kemi_fre_eco CHECK_TOP_ODB=build/eco/6_final.odb
             FOUR_STATE_DESIGN=build/eco/kemi_fre_eco.json)
 
+# The top's and the ECO's sign-off and release runs read each way's power
+# from the way's sign-off report (make way-power); without it they stop on
+# the missing file
+way_power() {
+  make way-power >"$summary/$1.way_power.log" 2>&1
+}
+
 run_step() {
   case $1 in
     way_flow)
@@ -172,6 +179,7 @@ run_step() {
         WAY_VIEW_ODB=build/kemi_way/6_final.odb WAY_VIEW_CLOCK=propagated \
         'WAY_VIEW_SPEF=build/kemi_way/handoff/kemi_way_$*.spef' ;;
     top_signoff)
+      way_power top_signoff
       signoff_step top_signoff signoff/kemi_fre.toml "$SIGNOFF_OUT/kemi_fre" top_flow ;;
     scan)
       check_step scan make check-scan ;;
@@ -195,6 +203,7 @@ run_step() {
     eco_flow)
       step eco_flow make eco-final $eco_keep ;;
     eco_signoff)
+      way_power eco_signoff
       signoff_step eco_signoff signoff/kemi_fre_eco.toml "$SIGNOFF_OUT/kemi_fre_eco" eco_flow ;;
     eco_scan | eco_four_state | eco_flat_timing | eco_clock | eco_ir | eco_targets)
       local check=${1#eco_}
@@ -204,8 +213,10 @@ run_step() {
     way_release)
       release_step way_release kemi_way ;;
     top_release)
+      way_power top_release
       release_step top_release kemi_fre ;;
     eco_release)
+      way_power eco_release
       release_step eco_release kemi_fre_eco ;;
   esac
 }

@@ -75,10 +75,11 @@ gds = "build/kemi_way/6_final.gds"
 lib = { slow = "$views/kemi_way_SS.lib", typical = "$views/kemi_way_TT.lib", fast = "$views/kemi_way_FF.lib" }
 
 # The ways draw their current through the top's grid, each at its own
-# sign-off's figure at TT: 52.84 mW for the gated way of run wg2 (81.94 mW
-# in release 1.1)
-[power]
-macro_mw.kemi_way = 52.84
+# sign-off's figure at TT on the workload. scripts/way_power.py ('make
+# way-power') writes power.macro_mw.kemi_way from the way's sign-off report
+# into the file that the top's and the ECO's configurations include
+# ($way_power), and fails unless that report was made on the way's GDS that
+# the top reads (81.94 mW a way in release 1.1).
 
 [[macro]]
 name = "fakeregfile_128x64"

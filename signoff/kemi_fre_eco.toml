@@ -1,11 +1,13 @@
 # Kemi-FRE top level, release 1.1: the 0x9100 tag ECO on the released layout
-include = ["signoff/kemi_fre.limits.toml", "signoff/kemi_fre.common.toml", "$except_list"]
+include = ["signoff/kemi_fre.limits.toml", "signoff/kemi_fre.common.toml", "$except_list", "$way_power"]
 design = "build/eco/kemi_fre_eco.json"
 
 # The cells that the layout ECO sweeps, as its patch stage listed them on
-# the database that it changed
+# the database that it changed, and each way's power, as its sign-off run
+# gave it (make way-power)
 [vars]
 except_list = "build/eco/kemi_fre_eco.except.toml"
+way_power = "build/kemi_way_power.toml"
 
 [files]
 synth = "build/eco/1_synth.v"

@@ -101,9 +101,10 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(CTS_VIEW_FILES) $(TOP_BUILD)/
 	$(call sdc_search,$(TOP_BUILD)/logs/4_cts.log) || { rm -f $@; exit 1; }
 
 # The way's views stand in its [[macro]] entry, so paths into and out of it
-# are judged too.
+# are judged too. An early run judges no power, so it needs no way figure.
 top-early: $(TOP_BUILD)/3_place.odb $(WAY_VIEWS)
-	signoff run signoff/kemi_fre.toml --early $< --out build/h_flow_top/early -D views=$(VIEWS)
+	signoff run signoff/kemi_fre.toml --early $< --out build/h_flow_top/early -D views=$(VIEWS) \
+	  -D way_power=signoff/kemi_way_power.no_layout.toml
 
 # Floorplan and scan targets of the placed top. TOP_CHECK_EDIT can name a
 # Tcl fault sourced on the database before its facts are read.

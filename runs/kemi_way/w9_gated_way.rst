@@ -295,11 +295,14 @@ frozen RTL on wg2's views in 2 h 51 min beside the way runs (flow: setup
 +11.4 ps at SS, hold +3.0 ps at FF). The ECO's patch stage on that top
 wrote an except list of 40 cells (``build/eco/kemi_fre_eco.except.toml``,
 made by ``make``; release 1.1's committed list had 43 on rel7's top). The
-top's sign-off on it had passed 26 checks, ``power``, ``slack``,
-``clocks``, ``equiv``, ``rtl``, ``lvs`` and ``mutants`` among them, when
-this record was written; its end, with ``drc`` and ``ir``, was not waited
-for. Its instance table adds 13.81 mW to the eight ways at 52.84 mW each.
-The ECO's layout was not run on it.
+top's sign-off on it (``build/signoff/kemi_fre``, signoff 1.6d) ended in
+SIGNOFF FAIL with 27 checks passed: ``power`` 436.53 mW (the goal of at
+most 495 met), setup +13.7 ps, hold +1.8 ps. It failed ``levels``, since
+the way's report under it was wg2's, which failed ``record``, and
+``record``, since the power moved from 669.84 mW. ``ir`` stood open on its
+tool row at 4.46% on VDD and 3.93% on VSS (6.92% and 6.09% at 82.0 mW a
+way in rel10). Its instance table adds 13.81 mW to the eight ways at
+52.84 mW each. The ECO's layout was not run on it.
 
 Not done
 --------

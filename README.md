@@ -274,6 +274,16 @@ this work and unchanged. What is in main:
   stage's report (`build/eco/kemi_fre_eco.except.toml`) and included
   through the variable `except_list`. The ECO's function checks in CI,
   which judge no layout, pass `-D except_list=signoff/kemi_fre_eco.no_layout.toml`.
+- Each way's power in the top's and the ECO's sign-off is the way's own
+  sign-off figure: `make way-power` (`scripts/way_power.py`) writes
+  `power.macro_mw.kemi_way` from the way's sign-off report into
+  `build/kemi_way_power.toml`, which both configurations include through
+  the variable `way_power`, and fails, leaving no file, unless that report
+  was made on the way's GDS that the top reads (seen failing on wf2's
+  report against another build's GDS). `make signoff` calls it ahead of
+  the top's and the ECO's sign-off and release runs. The function checks
+  in CI and `make top-early`, which run no power check, pass
+  `-D way_power=signoff/kemi_way_power.no_layout.toml`.
 
 On the first gated way that ran to sign-off (run wg2, record
 `runs/kemi_way/w9_gated_way.rst`), the way's sign-off passed 28 checks,
@@ -290,7 +300,10 @@ route (now buffered before it); those two fixes and a delay chain that
 lands the port registers at the mean have not run through a whole flow.
 The top was rebuilt from its frozen RTL on wg2's way (flow setup +11.4 ps,
 hold +3.0 ps), and the ECO's patch stage on it wrote an except list of 40
-cells; that top's sign-off and the ECO's layout were not finished. Not
+cells. That top's sign-off passed 27 checks with 436.53 mW against the
+goal of 495 mW, setup +13.7 ps and hold +1.8 ps; it failed `levels` on
+wg2's way report and `record` on the moved power, and `ir` stood open on
+its tool row at 4.46% and 3.93%. The ECO's layout was not run on it. Not
 done yet: a sign-off of the current way, the top and ECO signed off on
 it, and the release run. `signoff/pending` lists the way's open
 `electrical` and `record` rows beside the top's and ECO's `ir` tool rows.
