@@ -90,3 +90,5 @@ wg3,kemi_way,6_final,2.3,n/a,5.1,0,0,n/a,"wg2 with a BUFx2 ahead of the port reg
 wf1,kemi_way,signoff,7.8,n/a,6.2,0,0,2943,"fresh clone of d27dcaa: files equal to wg3's through 5_3_eco; hold repair 124 endpoints; flow 57 min 51 s; sign-off 26 passed, failed clocks (port registers' BUFx8, 60.2 ps at TT), electrical (net2710 322 ps at FF) and record; power 52.96 mW"
 wf2,kemi_way,signoff,2.8,n/a,7.0,0,0,2941,"fresh clone of 8b7ae75, with wf3 beside it (files equal through 5_3_eco, wf3 then stopped): port registers 11-14 ps late, hold repair 126 endpoints; flow 81 min 26 s under load; sign-off 27 passed, failed electrical (net2710 320.8 ps at FF) and record; power 52.96 mW"
 wg2t,kemi_fre,6_final,11.4,n/a,3.0,0,0,n/a,"top from frozen RTL on wg2's way views (make signoff SIGNOFF_STEPS=way_views top_flow): 2 h 51 min beside way runs; ECO patch stage on it: except list of 40 cells; top sign-off started, SIGNOFF FAIL 27 passed (levels on the trial way report, record), ir open on its tool row 4.46%/3.93%; power 436.53 mW (goal 495); setup +13.7, hold +1.8 ps"
+wf4,kemi_way,signoff,7.55,n/a,1.74,0,0,2946,"fresh clone of 61679b2 (slew rule in the hold repair, port delay chain): hold repair 63 endpoints and 4 nets over 85% of slew each given a BUFx12, route clean in 7 iterations; flow 59 min 14 s; sign-off 27 passed, failed electrical only on its empty pending row (removed) and record (open, moved figures); power 52.978 mW (goal 60.0)"
+wf5,kemi_way,6_final,n/a,n/a,n/a,n/a,n/a,n/a,"second fresh clone of 61679b2 beside wf4's sign-off and CI: 59 min 26 s; every stage file from 1_synth.v to 6_final.gds the same as wf4's byte for byte (SPEF files and hand-off SDC differ only in their date lines); not signed off"

@@ -287,6 +287,46 @@ whole flow:
   stage alone gave 271.0 to 273.5 ps behind one BUFx2 with another tap,
   against the flops' 274.3 ps.
 
+wf4 and wf5, two fresh builds of 61679b2
+----------------------------------------
+
+wf4 and wf5 were fresh clones of 61679b2 (the slew rule in the hold
+repair and the port registers' delay chain of 3850f9a), each with an
+empty build folder and ``make way-final`` at the pinned thread counts.
+wf4 ran alone, in 59 min 14 s by its files' times; wf5 ran later, beside
+wf4's sign-off and a CI run, in 59 min 26 s. Every stage file from
+``1_synth.v`` to ``6_final.gds`` was the same in both, byte for byte
+(``4_cts.odb`` 95ea40cc, ``5_2_route.odb`` 04df4949, ``5_5_eco.odb``
+8dc229d8, ``6_final.odb`` 376e7bda, ``6_final.gds`` 227b29dd, SHA-1), as
+were the hand-off netlist and ``5_3_eco_swaps.txt`` and
+``5_5_eco_swaps.txt``. The extracted SPEF files and the hand-off SDC
+differ only in the date line that their writers put at the top.
+
+The tree stage's check passed (FLW-0306: all 16 register file clock pins
+behind their bank's gates). The hold repair found 63 endpoints short of
+10 ps of hold and 63 pins over 85% of the slew limit on four nets
+(FLW-0154), and gave each a BUFx12 at the middle of its far loads
+(net2710 34 loads, net2777 18, net2447 10, net2803 1); its route was
+clean in 7 iterations. At SS on the extracted way after the second swap
+stage, the bank gates' enables had 56.3 ps (bank 0 read), 121.3 ps
+(bank 1 read), 178.4 ps and 180.9 ps (bank 0 and 1 write) of setup
+(``reports/5_5_eco_after.gates.rpt``); the flops' insertion was 271.3 to
+321.7 ps at SS (mean 292.8, skew 50.5 ps) and 157.4 to 186.3 ps at FF.
+
+wf4's sign-off (``signoff run signoff/kemi_way.toml -j 6``, signoff 1.6d)
+passed 27 checks, ``clocks``, ``slack``, ``power``, ``goals``, ``drc``,
+``ir``, ``equiv`` and ``rtl`` among them. ``electrical`` failed only on
+its pending row, since nothing failed under it any more::
+
+  fail pending/*: nothing fails under the pending row kemi_way:electrical: remove the row
+
+and ``record`` stood open on the moved figures (power 52.978 mW against
+81.94 mW, wire length 201,010 um against 211,870 um). Setup read
++7.55 ps, hold +1.74 ps, and power 52.978 mW against the goal of 60.0 mW.
+The row ``kemi_way:electrical`` was removed.
+The check lines are in ``runs/kemi_way/wf4_signoff_excerpt.txt`` and the
+routed way's picture in ``runs/kemi_way/wf4_routed.png``.
+
 The top on wg2's way
 --------------------
 
@@ -307,12 +347,11 @@ way in rel10). Its instance table adds 13.81 mW to the eight ways at
 Not done
 --------
 
-- No build of the current flow files (3850f9a and the slew rule) has run
-  through to sign-off. The candidate needs one fresh build, its sign-off,
-  and the way's power written into the top's configuration before the
-  release run.
-- Stage files after ``5_3_eco.odb`` were compared between no two builds.
+- The top and the ECO have not been built or signed off on the candidate
+  way (wf4's build); the top rebuilt on wg2's way is the nearest run.
 - The ECO's layout and its ``frozen`` check on a rebuilt top were not run.
+- The release run of 1.2 was not started: on rel10's steps it takes about
+  5 h (way flow, top flow 1 h 47 min, ECO flow 1 h 36 min, sign-offs).
 - A mutant of the top's run, ``read_enable`` stuck at 1 in
   ``bank_read[0]`` of ``kemi_way_store``, survives: a bank read in a cycle
   without an operation is never used. It was already a line of release

@@ -286,27 +286,29 @@ this work and unchanged. What is in main:
   `-D way_power=signoff/kemi_way_power.no_layout.toml`.
 
 On the first gated way that ran to sign-off (run wg2, record
-`runs/kemi_way/w9_gated_way.rst`), the way's sign-off passed 28 checks,
-`equiv`, `rtl`, `power` and `drc` among them, with setup +5.3 ps, hold
-+1.4 ps and 52.84 mW against the goal of 60.0 mW (5.9 of 16 macro clock
-pins active a cycle). It failed only `record`, since its figures moved
-from release 1.1's. wg2 used the old grid and a hold margin that its
-route then undid in part, so it is not the candidate. Two later fresh
-builds (wf1, and wf2 beside wf3) gave the same stage files byte for byte
-through `5_3_eco.odb` in separate clones, and their sign-offs (26 and 27
-passed, 52.96 mW) failed on clock slew at the port registers (now a
-BUFx12) and on one data net at 320.8 to 322 ps after the hold repair's
-route (now buffered before it); those two fixes and a delay chain that
-lands the port registers at the mean have not run through a whole flow.
+`runs/kemi_way/w9_gated_way.rst`), the way's sign-off passed 28 checks
+and failed only `record`, since its figures moved from release 1.1's.
+Later fresh builds (wf1, wf2) failed clock slew at the port registers
+and one data net's slew after the hold repair's route; both are mended in
+61679b2 (a BUFx12 and a delay chain for the port registers, a BUFx12 for
+each net whose loads pass 85% of the slew limit). wf4, a fresh clone of
+61679b2 with an empty build folder, is the candidate: its sign-off passed
+27 checks with setup +7.55 ps, hold +1.74 ps and 52.978 mW against the
+goal of 60.0 mW, and failed only `electrical` on its now empty pending
+row (removed) and `record` on the moved figures. wf5, a second fresh
+clone of 61679b2, gave the same stage files as wf4 byte for byte from
+synthesis to `6_final.gds` (the SPEF files and the hand-off SDC differ
+only in their date lines).
 The top was rebuilt from its frozen RTL on wg2's way (flow setup +11.4 ps,
 hold +3.0 ps), and the ECO's patch stage on it wrote an except list of 40
 cells. That top's sign-off passed 27 checks with 436.53 mW against the
 goal of 495 mW, setup +13.7 ps and hold +1.8 ps; it failed `levels` on
 wg2's way report and `record` on the moved power, and `ir` stood open on
-its tool row at 4.46% and 3.93%. The ECO's layout was not run on it. Not
-done yet: a sign-off of the current way, the top and ECO signed off on
-it, and the release run. `signoff/pending` lists the way's open
-`electrical` and `record` rows beside the top's and ECO's `ir` tool rows.
+its tool row at 4.46% and 3.93% (`make check-ir`: 1.22% and 1.08%). The
+ECO's layout was not run on it. Not done yet: the top and the ECO
+signed off on the candidate way, and the release run (about 5 h on this
+machine, rel10's steps). `signoff/pending` lists the way's `record` row
+beside the top's and the ECO's `ir` tool rows.
 
 ## RTL freeze
 
@@ -412,7 +414,9 @@ runs some of the steps, for example `make signoff SIGNOFF_STEPS="scan targets"`.
 - The top is not signed off: the sign-off's IR run feeds each way's
   current into one row of nodes at the middle of its supply pins and reads
   6.92% on VDD and 6.09% on VSS (rel10 and rel7, as in rel5, tr7 and
-  rel1, under signoff 1.6d; the same on the ECO). That row is open as a tool row in `signoff/pending`, and
+  rel1, under signoff 1.6d; the same on the ECO; 4.46% and 3.93% with
+  the gated ways at 52.84 mW on the top rebuilt for release 1.2, where
+  `make check-ir` read 1.22% and 1.08%). That row is open as a tool row in `signoff/pending`, and
   `make check-ir` stands in for it: 1.34% and 1.19% in rel10 and rel7 (1.39% and 1.12% in rel5) (record
   `runs/kemi_fre/ir_top_grid.rst`, with the resistances of both, which are
   the same). Our check spreads the current evenly along the pins, which is
