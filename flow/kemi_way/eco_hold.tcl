@@ -48,92 +48,65 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direc
 utl::info FLW 150 "[llength $endpoints] endpoints short of $margin ps of hold"
 
 # Slew
-# The route below lengthens some wires. In run wf1 a BUFx24 net of 86
-# loads went over the kit's 320 ps at FF after it, and repair_design after
-# the incremental route start saw one such net of the 32 pins over 85%
-# (wf2), since it reads its own wire estimates. Each net with a load over
-# 85% of the limit on this extraction therefore gets a BUFx12 at the middle
-# of its loads over, which drives those loads. Such a net alone is reason
-# enough for the route.
-set_max_transition [expr {0.85 * 320}] [current_design]
-set report build/kemi_way/reports/5_4_eco_hold_slew.rpt
-report_check_types -max_slew -violators > $report
-set stream [open $report]
-set listed [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} [read $stream]]
-close $stream
-if {[llength $listed] / 2 != [sta::max_slew_violation_count]} {
-  utl::error FLW 155 "$report lists [expr {[llength $listed] / 2}] slew violations, the timer counts [sta::max_slew_violation_count]"
-}
-set far_loads [dict create]
-foreach {line name} $listed {
-  set pin [get_pins -quiet $name]
-  if {![llength $pin] || [get_property $pin direction] ne "input"} {
-    continue
-  }
-  dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin
-}
-utl::info FLW 154 "[expr {[llength $listed] / 2}] pins over 85% of the slew limit, [dict size $far_loads] nets to mend"
+# The route below moves every wire. In run wf1 a BUFx24 net of 86 loads
+# went over the kit's 320 ps at FF after it, and repair_design after the
+# incremental route start saw one such net of the 32 pins over 85% (wf2),
+# since it reads its own wire estimates. In the release run rel12 a BUFx10
+# net of 51 loads (net2779) read 272.6 ps before the route, had its four
+# worst loads moved behind a BUFx12, and read 363.8 ps after it, since the
+# route gave the net another tree and other loads became the far ones.
+# A net with a load over 75% of the limit (240 ps) on the extraction at
+# hand is therefore split in two along the longer side of its loads' box:
+# the half farther from the driver gets a BUFx12 at the middle of its
+# loads. After the route the way is extracted again, and a net with a load
+# still over 90% of the limit (288 ps) is split and routed once more; the
+# stage fails if one is left after that.
+source flow/kemi_way/slew_mend.tcl
+set slew_spef build/kemi_way/5_4_eco_hold_extracted.spef
+set slew_report_prefix build/kemi_way/reports/5_4_eco_hold_slew_
 
-proc pin_center {pin} {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
+# The database is written under another name until the last check has
+# passed, so that make never takes a failed stage for a finished one.
+set partial build/kemi_way/5_4_eco_hold.partial.odb
+file delete $partial
 
-if {[llength $endpoints] || [dict size $far_loads]} {
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-  global_route -start_incremental
-  dict for {net loads} $far_loads {
-    set x 0.0
-    set y 0.0
-    foreach load $loads {
-      lassign [pin_center $load] load_x load_y
-      set x [expr {$x + $load_x / [llength $loads]}]
-      set y [expr {$y + $load_y / [llength $loads]}]
-    }
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
-      -buffer_name eco_slew -net_name eco_slew_net
-    utl::info FLW 156 [format "%s: a BUFx12 at %.1f %.1f um drives %d loads" $net $x $y [llength $loads]]
+set far_nets [slew_nets 0.75 build/kemi_way/reports/5_4_eco_hold_slew.rpt]
+
+if {[llength $endpoints] || [llength $far_nets]} {
+  start_incremental
+  foreach net $far_nets {
+    split_net $net
   }
   unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
   foreach pin $endpoints {
     insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
   }
   set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
+  place_and_route $before ""
+  check_placement -verbose
+  write_db $partial
 
-  # Only new and resized cells move. A cell that moves under wires that
-  # stay can lose its pins' access points.
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+  # The routed way again, with its own extraction. extract_parasitics drops
+  # the router's patches from the wires in memory, so the database is
+  # written before it, and a second route starts from destroyed wires.
+  define_process_corner -ext_model_index 0 X
+  set late_nets [extracted_slew_nets routed]
+  if {[llength $late_nets]} {
+    set before [snapshot]
+    start_incremental
+    foreach net $late_nets {
+      split_net $net
+    }
+    place_and_route $before _2
+    check_placement -verbose
+    write_db $partial
+    set left [extracted_slew_nets routed_2]
+    if {[llength $left]} {
+      utl::error FLW 158 "[llength $left] nets over 90% of the slew limit after a second route: [join $left {, }]"
     }
   }
-  detailed_placement -max_displacement {20 4}
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Every signal net is routed again from its guides, as the top's routed
-  # ECO does, since routing the changed nets alone stopped on pins without
-  # access points there.
-  global_route -end_incremental
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc build/kemi_way/reports/5_4_eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1
-  set markers [detailed_route_num_drvs]
-  if {$markers > 0} {
-    write_db build/kemi_way/5_4_eco_hold_markers.odb
-    utl::error FLW 153 "the hold repair's route left $markers violations"
-  }
+} else {
+  check_placement -verbose
+  write_db $partial
 }
-
-check_placement -verbose
-write_db build/kemi_way/5_4_eco_hold.odb
+file rename -force $partial build/kemi_way/5_4_eco_hold.odb

@@ -99,7 +99,7 @@ $(WAY_BUILD)/5_3_eco.odb: $(WAY_BUILD)/5_2_route.odb flow/common/eco.tcl flow/co
 	$(call way_stage,flow/common/eco_apply.tcl,5_3_eco_apply,ECO_LEVEL=kemi_way)
 
 # Hold misses left on the extracted layout get delay cells and a new route
-$(WAY_BUILD)/5_4_eco_hold.odb: $(WAY_BUILD)/5_3_eco.odb flow/kemi_way/eco_hold.tcl
+$(WAY_BUILD)/5_4_eco_hold.odb: $(WAY_BUILD)/5_3_eco.odb flow/kemi_way/eco_hold.tcl flow/kemi_way/slew_mend.tcl
 	$(call way_stage,flow/kemi_way/eco_hold.tcl,5_4_eco_hold)
 
 # The hold repair's route moves wires, so the swaps run again on its result
