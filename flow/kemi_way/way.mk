@@ -41,9 +41,9 @@ way-place: $(WAY_BUILD)/3_place.odb
 # A pattern in the SDC that matches nothing is only a warning in OpenSTA, so
 # the log is searched for it.
 $(WAY_BUILD)/3_place.odb: $(WAY_BUILD)/2_2_pdn.odb flow/kemi_way/place.tcl flow/kemi_way/kemi_way.sdc \
-                          flow/common/scan_stitch.tcl flow/common/scan_ports.tcl flow/common/mirror.tcl
+                          flow/common/scan_stitch.tcl flow/common/scan_ports.tcl flow/common/mirror.tcl flow/common/mirror.sh
 	$(call way_stage,flow/kemi_way/place.tcl,3_place)
-	$(call way_stage,flow/common/mirror.tcl,3_place_mirror,MIRROR_FROM=$(WAY_BUILD)/3_1_place.odb MIRROR_TO=$@)
+	flow/common/mirror.sh $(WAY_BUILD)/3_1_place.odb $@ $(WAY_BUILD)/logs/3_place_mirror.log
 	$(call sdc_search,$(WAY_BUILD)/logs/3_place.log) || { rm -f $@; exit 1; }
 
 way-image: $(WAY_BUILD)/placed.png
@@ -64,9 +64,9 @@ way-check: $(WAY_BUILD)/3_place.odb
 way-cts: $(WAY_BUILD)/4_cts.odb
 
 $(WAY_BUILD)/4_cts.odb: $(WAY_BUILD)/3_place.odb flow/kemi_way/cts.tcl flow/kemi_way/report.tcl flow/kemi_way/macro_clocks.tcl \
-                        flow/common/scan_reorder.tcl flow/common/scan_ports.tcl flow/common/mirror.tcl
+                        flow/common/scan_reorder.tcl flow/common/scan_ports.tcl flow/common/mirror.tcl flow/common/mirror.sh
 	$(call way_stage,flow/kemi_way/cts.tcl,4_cts)
-	$(call way_stage,flow/common/mirror.tcl,4_cts_mirror,MIRROR_FROM=$(WAY_BUILD)/4_1_cts.odb MIRROR_TO=$@)
+	flow/common/mirror.sh $(WAY_BUILD)/4_1_cts.odb $@ $(WAY_BUILD)/logs/4_cts_mirror.log
 
 way-route: $(WAY_BUILD)/5_2_route.odb
 
