@@ -92,3 +92,6 @@ wf2,kemi_way,signoff,2.8,n/a,7.0,0,0,2941,"fresh clone of 8b7ae75, with wf3 besi
 wg2t,kemi_fre,6_final,11.4,n/a,3.0,0,0,n/a,"top from frozen RTL on wg2's way views (make signoff SIGNOFF_STEPS=way_views top_flow): 2 h 51 min beside way runs; ECO patch stage on it: except list of 40 cells; top sign-off started, SIGNOFF FAIL 27 passed (levels on the trial way report, record), ir open on its tool row 4.46%/3.93%; power 436.53 mW (goal 495); setup +13.7, hold +1.8 ps"
 wf4,kemi_way,signoff,7.55,n/a,1.74,0,0,2946,"fresh clone of 61679b2 (slew rule in the hold repair, port delay chain): hold repair 63 endpoints and 4 nets over 85% of slew each given a BUFx12, route clean in 7 iterations; flow 59 min 14 s; sign-off 27 passed, failed electrical only on its empty pending row (removed) and record (open, moved figures); power 52.978 mW (goal 60.0)"
 wf5,kemi_way,6_final,n/a,n/a,n/a,n/a,n/a,n/a,"second fresh clone of 61679b2 beside wf4's sign-off and CI: 59 min 26 s; every stage file from 1_synth.v to 6_final.gds the same as wf4's byte for byte (SPEF files and hand-off SDC differ only in their date lines); not signed off"
+rel12,kemi_way,signoff,8.3,n/a,6.0,0,0,2936,"release run of 1.2 from a fresh clone of ae91980 (make clean, SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1 make signoff, make views from 16:28:59): way flow 1 h 2 min 23 s; tree stage's mirroring gave 7,398 cells against wf4's 7,399 on the same 4_1_cts.odb; sign-off and --release FAIL on electrical alone (net2779 up to 360.3 ps at SS after the hold repair's route; 27 and 28 passed); power 52.959 mW; not a release"
+wf8,kemi_way,signoff,9.47,n/a,2.25,0,0,2938,"fresh clone of bc97726 (far half of each net over 75% of slew behind a BUFx12, a second extraction and route after the hold repair, mirroring in a fixed setting) at /work/wf8: 1 h 12 min beside wf9build and rel12's top; 14 nets split, route clean, no pin over 90% after it; sign-off 28 passed, failed record alone (moved figures); worst slew 283.5 ps; power 52.962 mW (goal 60.0)"
+wf9build,kemi_way,6_final,n/a,n/a,n/a,n/a,n/a,n/a,"fresh clone of bc97726 at /work/wf9build beside wf8: 6_final.gds, 6_final.def, netlist, swap list and picture the same as wf8's byte for byte; databases from the global route's first repair session on differ in bytes that are not in the DEF; not signed off"

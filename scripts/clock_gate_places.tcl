@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
   } elseif {[string match *_clock $name] || [string match port_clock* $name]} {
     show $inst $dbu
   }
-  foreach prefix {hold slew place rebuffer clkbuf_ clkload delaybuf_} {
+  foreach prefix {hold eco_hold eco_slew place rebuffer clkbuf_ clkload delaybuf_} {
     if {[string match ${prefix}* $name]} { dict incr counts $prefix }
   }
 }

@@ -1,0 +1,239 @@
+The gated way in the release run rel12: slew after the hold repair, and a mirroring that followed the session's paths
+=====================================================================================================================
+
+rel12 was the release run of 1.2 as planned: a fresh clone of ae91980 at
+``/work/rel12`` with an empty build folder
+(``/var/cache/kemi-fre/rel12_build``), ``make clean``,
+``SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1 make signoff`` and ``make views``,
+started at 16:28:59. Its way did not sign off, so it is not a release.
+The run went on to the top and the ECO; what they gave is in the section
+"The rest of rel12" below.
+
+The way in rel12
+----------------
+
+The way's flow took 1 h 2 min 23 s (3,743 s). Its stage files equalled
+those of wf4 and wf5 (fresh clones of 61679b2, record
+``runs/kemi_way/w9_gated_way.rst``) up to ``3_place.odb`` (fc1d59c9) and
+``4_1_cts.odb`` (2b38bee9), and differed from ``4_cts.odb`` on (0c22bf74
+against 95ea40cc), the database after the tree stage's mirroring session::
+
+  wf4, wf5  [INFO DPL-0020] Mirrored 7399 instances   HPWL after 169274.6 u
+  rel12     [INFO DPL-0020] Mirrored 7398 instances   HPWL after 169275.0 u
+
+The route ended clean, and the flow's final report read setup +5.1 ps at
+SS and hold +6.0 ps at FF. The way's sign-off (8 min 40 s) and its
+``--release`` run (7 min 37 s) each ended SIGNOFF FAIL on ``electrical``
+alone (27 and 28 passed; ``power`` 52.959 mW, setup +8.3 ps, hold
++6.0 ps)::
+
+  fail slew/func/SS: 14 pins over; worst _16602_/A 0.3603 ns (at most 0.32), _16406_/A 0.3601 ns (at most 0.32)
+  fail slew/func/FF: 13 pins over; worst _16602_/A 0.3638 ns (at most 0.32), _16406_/A 0.3636 ns (at most 0.32)
+
+Every pin over the limit is a load of ``net2779``, driven by
+``place2780`` (BUFx10, a buffer of the placement's repair) with 51 loads
+over about 31 x 21 um. On the extraction before the hold repair
+(``5_3_eco``) its worst load read 272.6 ps, just over 85% of the limit
+(272 ps), so the hold repair's slew rule moved the four loads over 85%
+behind a BUFx12 at their middle (26.8, 75.7 um). The repair's route then
+gave the net another tree, and the loads at the east side, which had been
+near ones, read up to 363.8 ps (extracted with the flow's rules, the
+sign-off read 360.3 ps at SS).
+
+Two causes, two changes
+-----------------------
+
+The mirroring session follows the session's memory layout.
+``optimize_mirroring`` ran at one thread since release 1.0.1, and gave one
+result in every run from one checkout. On rel12's ``4_1_cts.odb`` in this
+session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where the session ran
+     - Mirrored
+   * - ``make way-final`` in ``/work/wf6`` (a fresh clone of 360fbcb, stopped after the tree stage)
+     - 7,399 (``4_cts.odb`` 95ea40cc, wf4's)
+   * - ``make signoff`` in ``/work/rel12``
+     - 7,398
+   * - ``flow/common/mirror.tcl`` run by hand from ``/work/main`` with an absolute input path, four runs
+     - 7,398 each
+   * - the same from ``/work/wf4`` (two runs), ``/work/rel12``, and from ``/work/wf4`` with only four variables set (``env -i``)
+     - 7,398 each
+   * - under a make file that sets the flow's exported variables, from ``/work/wf4``
+     - 7,398
+   * - from copies in ``/tmp/mt_aaaaaa``, ``/tmp/mt_bbbbbb``, ``/tmp/mt_c`` (relative paths, ``env -i``)
+     - 7,399 each
+   * - the same from ``/tmp/mt_dddddddddddd``
+     - 7,398
+
+The inputs were the same file in every run, so the result follows the
+lengths of the session's paths and variables, which move where its data
+lands in memory; the command's source was not read. The mirroring now
+runs through ``flow/common/mirror.sh``: a new folder
+``/tmp/kemi-mirror.XXXXXX`` (a name of fixed length), copies of
+``mirror.tcl`` and ``setup.tcl`` under their relative names, the database
+as ``in.odb``, and ``env -i`` with ``PATH`` and ``FLOW_HOME`` only. From
+``/work/main`` and from ``/work/st``, the second with a 200-character
+variable set in the caller, it gave the same files, byte for byte:
+``3_place.odb`` fc1d59c9 (6,026 mirrored, as in every build) and
+``4_cts.odb`` 0c22bf74 (7,398, rel12's). The script stops unless
+``FLOW_HOME`` is ``/opt/orfs/flow``.
+
+The slew rule moved too few loads. ``flow/kemi_way/slew_mend.tcl`` now
+holds the hold repair's slew procedures, and ``eco_hold.tcl`` uses them in
+two steps:
+
+- Before the route, every net with a load over 75% of the limit (240 ps)
+  on the extraction at hand is split in two at the median along the longer
+  side of its loads' box, and the half farther from the driver goes behind
+  a BUFx12 at that half's middle.
+- After the route, the way is extracted again (the database is written
+  first, since the extraction drops the router's patches in memory). A net
+  with a load over 90% of the limit (288 ps) is split in the same way, and
+  every signal net is routed once more. If one is left after that, the
+  stage fails (FLW-0158). The database is written under a partial name and
+  renamed at the end, so that make never takes a failed stage for a
+  finished one.
+
+The check after the route was run on rel12's final database
+(``6_final.odb``, extracted with the flow's rules), where it found the net
+that the sign-off failed::
+
+  [INFO FLW-0154] 25 pins over 90% of the slew limit, 1 nets to mend
+  late nets: net2779
+
+The new stage on rel12's ``5_3_eco.odb``
+-----------------------------------------
+
+The stage ran by hand on a copy of rel12's ``5_3_eco.odb`` and its
+extraction (in ``/work/st``, 22 min beside the top's flow):
+
+- 67 endpoints short of 10 ps of hold, each given a delay cell;
+- 189 pins over 75% of the limit on 14 nets, each split (net2710 42 of
+  85 loads, net2580 50 of 100, net2779 25 of 51, net2777 27 of 54,
+  net2765 21 of 42, net2447 19 of 38, net2501 15 of 30, and seven nets of
+  2 to 10 loads);
+- the route's violations by iteration 9,862, 2,365, 2,302, 391, 130, 46,
+  46, 1, 1, 1, 1, 0;
+- on its new extraction, no pin over 90% of the limit, so no second route.
+
+The swap stage after it (``flow/common/eco.tcl``, run by hand) read setup
++2.4 ps at SS and hold +2.3 ps at FF, swapped four cells to SLVT, and
+ended at setup +5.5 ps. With the new mirroring the stages up to
+``5_3_eco`` are rel12's, so this is what a build of bc97726 gives, if the
+stage repeats; the fresh builds below check that.
+
+Fresh builds of bc97726
+-----------------------
+
+wf8 and wf9build were fresh clones of bc97726 at ``/work/wf8`` and
+``/work/wf9build`` (checkout paths of 8 and 13 characters), each with an
+empty build folder and ``make way-final`` at the pinned thread counts,
+side by side and beside rel12's top flow (1 h 12 min each).
+
+.. list-table:: Stage files (SHA-1, first 8 digits)
+   :header-rows: 1
+
+   * - File
+     - wf8
+     - wf9build
+     - rel12
+   * - ``3_place.odb``
+     - fc1d59c9
+     - fc1d59c9
+     - fc1d59c9
+   * - ``4_cts.odb``
+     - 0c22bf74
+     - 0c22bf74
+     - 0c22bf74
+   * - ``5_1_grt_repair_1.odb``
+     - b63ee70d
+     - ed90aa85
+     - ed90aa85
+   * - ``5_3_eco.odb``
+     - 48a83914
+     - 945c8d42
+     - 945c8d42
+   * - DEF written from ``5_3_eco.odb``
+     - 0c03a505
+     - 0c03a505
+     -
+   * - ``6_final.odb``
+     - 2b9f4636
+     - 93c94abd
+     -
+   * - ``6_final.def``
+     - 329d0ed4
+     - 329d0ed4
+     -
+   * - ``6_final.gds``
+     - a0f07654
+     - a0f07654
+     -
+   * - ``handoff/kemi_way.v``
+     - acef1dbe
+     - acef1dbe
+     -
+   * - ``5_5_eco_swaps.txt``, ``routed.png``
+     - 8e16a414, 1f206300
+     - 8e16a414, 1f206300
+     -
+
+Both mirroring sessions gave the same databases in both builds and
+rel12. From the first repair session on global route
+(``flow/kemi_way/grt_repair.tcl``: pin access, global route, repairs,
+detailed placement) the databases differ in 497 bytes of 22.5 MB, while
+the instances, their cells, places and orientations, the nets' pins,
+every log line but the times, the DEF, the GDS and the netlist are the
+same; what those bytes hold was not found. So the layout repeats across
+checkout paths, and the databases' bytes do not.
+
+Both builds made the stage described above: 67 delay cells, 14 nets
+split (189 pins over 75%), the route clean, no pin over 90% on the new
+extraction, four swaps; the final report read setup +5.5 ps at SS and
+hold +2.3 ps at FF. On the extracted way after the swaps
+(``reports/5_5_eco_after.*``): flops' insertion 272.8 to 323.0 ps at SS
+(mean 294.2, skew 50.3 ps) and 157.2 to 187.1 ps at FF (skew 29.9 ps);
+the 16 macro clock pins at 284.3 to 291.3 ps at SS; the bank gates'
+enables with 65.2 ps (bank 0 read), 112.3 ps (bank 1 read), 150.8 ps
+(bank 1 write) and 170.4 ps (bank 0 write) of setup at SS; 18,778 cells
+in 2,915.9 um2, SLVT 3.7% of cells, hold buffers 3.79% of cell area.
+
+Where the gates and their buffers stand in wf8's ``6_final.odb``
+(``scripts/clock_gate_places.tcl``, lower left corners in um): the read
+and write gates of bank 0 at (33.858, 133.380) and (33.858, 133.650), of
+bank 1 at (33.858, 32.940) and (33.858, 32.670), each with its BUFx8 at
+x = 34.884 in its row and a BUFx4 at each macro pin (x = 6.588, 27.972,
+39.366 and 60.750); the port registers' BUFx12 at (63.342, 71.280) behind
+one BUFx2 at (63.450, 74.520). The tree builder's buffers: 692
+``clkbuf_*``, 465 ``clkload*``, 12 ``delaybuf_*``. Repair buffers: 743
+``place*``, 1,082 ``hold*`` from the flow's hold repair, 67 ``eco_hold*``
+and 14 ``eco_slew*`` from the routed stage.
+
+wf8's sign-off
+--------------
+
+``signoff run signoff/kemi_way.toml -j 6`` on wf8 (signoff 1.6d, 9 min
+27 s) passed 28 checks, ``electrical``, ``slack``, ``clocks``,
+``power``, ``goals``, ``drc``, ``lvs``, ``ir``, ``equiv`` and ``rtl``
+among them, and failed only ``record`` on the moved figures (power
+52.962 mW against 81.94 mW, wire length 200,780 um against 211,870 um),
+which the release run's ``--record`` writes. Setup +9.5 ps, hold
++2.3 ps, worst slew 283.5 ps at SS (``eco_slew4203/A``, the input of the
+BUFx12 that took the far load of ``_02123_``; the limit is 320 ps), and
+52.962 mW against the goal of 60.0 mW. The check lines are in
+``runs/kemi_way/wf8_signoff_excerpt.txt`` and the routed way's picture in
+``runs/kemi_way/wf8_routed.png``. The power breakdown
+(``scripts/power_breakdown.py`` on its power run)::
+
+  Register file clock pins                    16.8867   31.88
+  Other register file power                    0.1571    0.30
+  Register file allowance (power.macro_mw)    24.0000   45.32
+  Registers                                    3.9271    7.41
+  Clock tree                                   4.4630    8.43
+  Other logic                                  2.4608    4.65
+  Leakage                                      1.0678    2.02
+  Total                                       52.9625  100.00
+  Active edges per cycle: 5.908 at 1.0625 GHz

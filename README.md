@@ -14,16 +14,21 @@ each with 256 records in eight `fakeregfile_128x64` macros, 64 macros in all.
 
 **Status: main holds release 1.2 in progress, which gates the register
 files' clocks per bank to cut the way's power (section Release 1.2
-below). It has no release run yet. Release 1.1 (run rel10, commit
-c05d568) is the released design: its way is signed off, and its top and
-ECO are not, each with one tool row open and nothing else.**
+below). Its first release run, rel12 (commit ae91980), is not a release:
+its way failed sign-off on slew at one net, after a mirroring session
+that had given another result than the builds before it. Both causes are
+mended in main, and two fresh builds of the mended way at checkout paths
+of different lengths gave the same GDS, DEF and netlist. Release 1.1
+(run rel10, commit c05d568) is the released design: its way is signed
+off, and its top and ECO are not, each with one tool row open and
+nothing else.**
 
 | Release | Builds from | Release run | What it is |
 |---|---|---|---|
 | 1.0 | commit 4edab05 | rel5 | the first signed-off way and the top open on `ir` |
 | 1.0.1 | commit 5c1fe2e | rel7 | 1.0 rebuilt from a clean checkout |
 | 1.1 | commit c05d568 | rel10 | 1.0.1 with the 0x9100 tag ECO on the released top |
-| 1.2 | main (in progress) | none yet | the way's register file clocks gated per bank |
+| 1.2 | main (in progress) | none yet (rel12, of ae91980, failed the way's slew) | the way's register file clocks gated per bank |
 
 Each release builds only from its own commit. Main can no longer rebuild
 1.0.1's way or 1.1's top: the way's mirroring lists, which set rel7's
@@ -266,8 +271,15 @@ this work and unchanged. What is in main:
   behind its own bank's gate, and was seen to fail on a database with one
   pin moved back to the ungated tree.
 - A routed hold repair for the way (`flow/kemi_way/eco_hold.tcl`), the
-  threshold swaps again after its route, mirroring at one thread, and the
-  stacks' M3 pads on the tracks.
+  threshold swaps again after its route, and the stacks' M3 pads on the
+  tracks. Before its route, each net with a load over 75% of the slew
+  limit has the far half of its loads put behind a BUFx12; after it, the
+  way is extracted again, a net still over 90% is split and routed once
+  more, and the stage fails if one is left (`flow/kemi_way/slew_mend.tcl`).
+- The way's mirroring runs at one thread in a fixed setting
+  (`flow/common/mirror.sh`: a new folder of fixed name length, copies of
+  its scripts and database, `env -i`), since `optimize_mirroring` gave
+  another result when the session's paths had other lengths.
 - Goals: the way's `power_mw` at most 60.0 mW (`signoff/kemi_way.toml`),
   the top's and the ECO's at most 495 mW.
 - The ECO's `[frozen]` except list is written by `make` from the patch
@@ -421,18 +433,26 @@ runs some of the steps, for example `make signoff SIGNOFF_STEPS="scan targets"`.
   `runs/kemi_fre/ir_top_grid.rst`, with the resistances of both, which are
   the same). Our check spreads the current evenly along the pins, which is
   closer to the way's cells but still not their placement.
-- The way's cell mirroring (`optimize_mirroring` at 8 threads) gave
-  different results in repeated runs on the same database: rel2 and rel3
-  (setup +12.3, hold +5.0 ps), rel4 and rel5 (+20.6, +1.0 ps), a rebuild
-  on a second machine and rel8 (+18.3, +3.3 ps) differed from the same
-  files for that reason (records `runs/kemi_way/w7_rebuild.rst`,
-  `runs/kemi_way/mirror_replay.rst`). Releases 1.0.1 and 1.1 set rel7's
-  orientations from lists; in main those lists are retired with the 1.0.1
-  netlist and the stages run `optimize_mirroring` at 1 thread. wf1's way
-  files equalled wg3's, built in another folder from the same files, up
-  to the stage where their flows differ (record
-  `runs/kemi_way/w9_gated_way.rst`). Why the tool does not repeat at 8
-  threads was not traced into it.
+- The way's cell mirroring (`optimize_mirroring`) does not repeat from
+  one setting to another. At 8 threads it gave different results in
+  repeated runs on the same database: rel2 and rel3 (setup +12.3, hold
+  +5.0 ps), rel4 and rel5 (+20.6, +1.0 ps), a rebuild on a second machine
+  and rel8 (+18.3, +3.3 ps) differed from the same files for that reason
+  (records `runs/kemi_way/w7_rebuild.rst`,
+  `runs/kemi_way/mirror_replay.rst`). At one thread it repeated in one
+  checkout, but gave 7,399 or 7,398 mirrored cells on one database as the
+  lengths of the session's paths and variables changed (rel12 against
+  wf4, wf5 and wf6; record `runs/kemi_way/w10_slew_and_mirror.rst`).
+  Releases 1.0.1 and 1.1 set rel7's orientations from lists; in main
+  those lists are retired with the 1.0.1 netlist, and the stages run the
+  command at one thread in a fixed setting (`flow/common/mirror.sh`),
+  which gave one result from two checkouts. Why the tool depends on its
+  memory layout was not traced into it.
+- The way's databases from the global route stage on differ in bytes
+  between builds at checkout paths of different lengths (wf8 and
+  wf9build), while their logs, their DEF (written from `5_3_eco.odb` and
+  in `6_final.def`), the GDS, the netlist and the swap lists are the same.
+  What the differing bytes hold was not found; they are not in the DEF.
 - From the clock tree stage on, the top's databases hold the absolute
   path of the way's views folder as a library's file name, so two
   checkouts whose `build` links resolve to different folders get
