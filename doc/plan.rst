@@ -470,24 +470,37 @@ setup uncertainty, 913 ps remain for a path that crosses a way's boundary.
 Bank clock gate enables. A bank gate's clock pin leads the macros by the
 gate and its two buffer levels, so its enable has that much less time than
 the macro's own inputs. The read gate's enable ends the hash path, bit 7 of
-the read index. At the clock tree stage of run wg2 (placement parasitics,
-SS) the enables had these setup slacks:
+the read index. On run wf8, a fresh build of the way's flow as it stands
+(record ``runs/kemi_way/w10_slew_and_mirror.rst``), the enables had these
+setup slacks at SS, from the flow's reports ``4_cts.gates.rpt``,
+``5_1_grt.gates.rpt`` and ``5_5_eco_after.gates.rpt``:
 
 .. list-table::
    :header-rows: 1
 
    * - Enable
-     - Setup slack at SS
+     - Tree stage (placement parasitics)
+     - Global route
+     - Extracted, after the swaps
    * - bank 0 read
-     - 51.7 ps
+     - 96.6 ps
+     - 65.7 ps
+     - 65.2 ps
    * - bank 1 read
-     - 187.6 ps
-   * - bank 0 write
-     - 255.5 ps
+     - 138.1 ps
+     - 114.2 ps
+     - 112.3 ps
    * - bank 1 write
-     - 269.0 ps
+     - 214.7 ps
+     - 194.0 ps
+     - 150.8 ps
+   * - bank 0 write
+     - 225.2 ps
+     - 198.9 ps
+     - 170.4 ps
 
-On wg2's extracted layout the bank 0 read enable kept 24.1 ps (record
+On the first gated way, run wg2, the bank 0 read enable had 51.7 ps at the
+tree stage and 24.1 ps extracted (record
 ``runs/kemi_way/w9_gated_way.rst``).
 
 At the top, packet inputs arrive 375 ps and export outputs leave 425 ps after

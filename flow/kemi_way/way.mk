@@ -125,13 +125,16 @@ $(WAY_BUILD)/kemi_way.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(WAY_LEFS) --reference-dir $(WAY_BUILD)
 
-$(WAY_BUILD)/6_final.gds: $(WAY_BUILD)/6_final.odb $(WAY_BUILD)/kemi_way.lyt flow/common/gds_times.py
+# The second pass writes the GDS without KLayout's dates and gives the
+# way's via cells names of their own (flow/kemi_way/gds_via_names.py), so
+# that the top's GDS does not merge them into its own vias of one name.
+$(WAY_BUILD)/6_final.gds: $(WAY_BUILD)/6_final.odb $(WAY_BUILD)/kemi_way.lyt flow/kemi_way/gds_via_names.py
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=kemi_way \
 	  -rd in_def=$(WAY_BUILD)/6_final.def -rd in_files="$(WAY_GDS_CELLS)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(WAY_BUILD)/kemi_way.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(WAY_BUILD)/logs/6_gds.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(WAY_BUILD)/logs/6_gds.log; exit 1; }
-	klayout -zz -rd in_file=$@ -rd out_file=$@.tmp -r flow/common/gds_times.py >> $(WAY_BUILD)/logs/6_gds.log 2>&1 \
+	klayout -zz -rd in_file=$@ -rd out_file=$@.tmp -r flow/kemi_way/gds_via_names.py >> $(WAY_BUILD)/logs/6_gds.log 2>&1 \
 	  && mv $@.tmp $@ || { rm -f $@ $@.tmp; tail -n 20 $(WAY_BUILD)/logs/6_gds.log; exit 1; }
 
 $(WAY_BUILD)/routed.png: $(WAY_BUILD)/6_final.odb flow/common/image.tcl

@@ -237,3 +237,68 @@ BUFx12 that took the far load of ``_02123_``; the limit is 320 ps), and
   Leakage                                      1.0678    2.02
   Total                                       52.9625  100.00
   Active edges per cycle: 5.908 at 1.0625 GHz
+
+The rest of rel12
+-----------------
+
+rel12 went on past its failed way, so the top was built from its frozen
+RTL on rel12's way views and the ECO started on it. The top's flow took
+2 h 18 min 41 s (8,321 s) beside the way runs above; its final report
+read setup +20.5 ps at SS and hold +3.0 ps at FF. ``make way-power`` read
+52.9593 mW a way from the way's report (its power check passed).
+
+The top's sign-off (30 min 54 s) ended SIGNOFF FAIL, 25 passed, failed
+``drc``, ``lvs`` and ``levels``, with ``ir`` open on its tool row at
+4.47% on VDD and 3.93% on VSS: power 437.49 mW (the goal of at most
+495 met), setup +18.9 ps, hold +3.0 ps. ``levels`` failed on the way's
+failed report. ``lvs`` and ``drc`` failed on one cause::
+
+  fail shorts: 1 shorts: VDD to VSS to _00016_ to _00100_ (the database has no metal on M4 at 699.060 122.010 um)
+  fail rule/M4.S.1: 6639 of 'Min. vertical spacing between M4 : 24nm' at (364.44, 84.98) in kemi_fre, (359.05, 85.10) in kemi_fre, ...
+  fail rule/M4.W.3: 18970 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+  fail rule/M4.AUX.3: 1946 of 'M4 may not bend' ...  (M4.S.2: 4)
+
+The point that ``lvs`` names is a VSS via between M4 and M5 of the top's
+grid at (699.060, 122.040). The top's DEF defines that via,
+``VIA45_1_2_58_58``, with an M4 pad of (-52, -12) to (52, 12) nm, but
+the cell ``VIA_VIA45_1_2_58_58`` in the top's GDS held a second M4 pad
+of (-60, -48) to (60, 48) nm. That pad is the way's: the way's DEF
+defines a via of the same name with the larger pad (in the gated way's
+builds wf2, wf4 and rel12), rel10's way one with the top's pad. Which
+change of the way's grid script gave the larger pad was not traced, nor
+whether wg2's way, on which the trial top passed ``lvs`` and ``drc``, had
+it. The
+top's GDS is written by reading the way's GDS into it, and cells of one
+name are merged there, so every grid via of the top gained a pad that
+its database does not have, 36 nm past the database's on each side:
+spacing and width markers at the grid's vias in the spine (359.05 um is a
+column of them), and a short wherever an M4 signal wire ran on the track
+next to one. A comparison of the top's and the ways' shapes in that GDS
+(M1 to M9, KLayout) found no overlap but the grid's M5 landings, the
+same 7,285 as in rel10's top.
+
+``flow/kemi_way/gds_via_names.py`` now renames the way's ``VIA_`` cells
+with a ``kemi_way_`` prefix when the way's GDS is written, and stops if it
+finds none. On rel12's way it renamed 11 cells; it failed on a missing
+file and on its own output, which has none left. The top's GDS merged
+again from rel12's top DEF with the renamed way GDS (same commands as
+``top.mk``, in a scratch checkout) has both cells, each with its own pad.
+
+Our checks on rel12's top, as steps of the run, all passed: ``scan``
+(both levels' chains), ``four_state``, ``flat_timing`` (func setup
++15.9 ps at SS, hold +3.0 ps at FF; through the ways' pins +66.4 ps and
++20.9 ps; shift hold +4.8 ps at FF), ``ir`` (1.17% on VDD, 1.03% on VSS),
+``targets`` (SLVT 4.18% of cells over both levels, hold buffers 3.89% of
+the way's cell area, 8.31% of the top's, 4.98% of both) and ``views``
+(model check). ``clock``: tap arrivals within 10.6 ps at SS and 9.1 ps at
+FF (rel10: 7.5 and 6.2), insertion 534.1 ps at SS (rel10: 556.5), skew at
+the flops 81.0 ps at SS and 58.0 ps at FF (rel10: 62.4 and 57.5), the
+spine 17.3 ps before the ways' mean at SS (rel10: 3.6), worst neighbor
+hold W3-spine 20.9 ps at FF.
+
+With the renamed via cells, ``signoff run signoff/kemi_fre.toml --only
+lvs`` on the merged-again GDS (rel12's top database, DEF and netlist,
+signoff 1.6d) passed, 7 of 7 items::
+
+  PASS  lvs          7 of 7 items passed, 371 s
+

@@ -16,9 +16,11 @@ each with 256 records in eight `fakeregfile_128x64` macros, 64 macros in all.
 files' clocks per bank to cut the way's power (section Release 1.2
 below). Its first release run, rel12 (commit ae91980), is not a release:
 its way failed sign-off on slew at one net, after a mirroring session
-that had given another result than the builds before it. Both causes are
-mended in main, and two fresh builds of the mended way at checkout paths
-of different lengths gave the same GDS, DEF and netlist. Release 1.1
+that had given another result than the builds before it, and its top
+failed DRC and LVS where the top's GDS had merged a via cell of the way
+into its own. The three causes are mended in main; two fresh builds of
+the mended way at checkout paths of different lengths gave the same GDS,
+DEF and netlist, and one of them passed sign-off but for `record`. Release 1.1
 (run rel10, commit c05d568) is the released design: its way is signed
 off, and its top and ECO are not, each with one tool row open and
 nothing else.**
@@ -28,7 +30,7 @@ nothing else.**
 | 1.0 | commit 4edab05 | rel5 | the first signed-off way and the top open on `ir` |
 | 1.0.1 | commit 5c1fe2e | rel7 | 1.0 rebuilt from a clean checkout |
 | 1.1 | commit c05d568 | rel10 | 1.0.1 with the 0x9100 tag ECO on the released top |
-| 1.2 | main (in progress) | none yet (rel12, of ae91980, failed the way's slew) | the way's register file clocks gated per bank |
+| 1.2 | main (in progress) | none yet (rel12, of ae91980, failed the way's slew and the top's DRC and LVS) | the way's register file clocks gated per bank |
 
 Each release builds only from its own commit. Main can no longer rebuild
 1.0.1's way or 1.1's top: the way's mirroring lists, which set rel7's
@@ -316,11 +318,46 @@ hold +3.0 ps), and the ECO's patch stage on it wrote an except list of 40
 cells. That top's sign-off passed 27 checks with 436.53 mW against the
 goal of 495 mW, setup +13.7 ps and hold +1.8 ps; it failed `levels` on
 wg2's way report and `record` on the moved power, and `ir` stood open on
-its tool row at 4.46% and 3.93% (`make check-ir`: 1.22% and 1.08%). The
-ECO's layout was not run on it. Not done yet: the top and the ECO
-signed off on the candidate way, and the release run (about 5 h on this
-machine, rel10's steps). `signoff/pending` lists the way's `record` row
-beside the top's and the ECO's `ir` tool rows.
+its tool row at 4.46% and 3.93% (`make check-ir`: 1.22% and 1.08%).
+
+The release run rel12 (a fresh clone of ae91980, the steps of rel10,
+record `runs/kemi_way/w10_slew_and_mirror.rst`) did not give a release:
+
+- Its way's sign-off and `--release` failed `electrical` alone: 14 loads
+  of one net (`net2779`, a BUFx10 with 51 loads) at up to 360.3 ps
+  against 320 ps at SS. The hold repair's slew rule had moved only the
+  four loads over 85% of the limit, and its route gave the net another
+  tree. The way's tree stage had mirrored 7,398 cells where wf4 and wf5
+  mirrored 7,399 from the same database, since `optimize_mirroring`
+  follows the lengths of the session's paths.
+- Its top (flow 2 h 18 min, setup +18.9 ps, hold +3.0 ps, 437.49 mW at
+  sign-off) failed `drc` and `lvs`: the top's GDS merged the way's via
+  cell `VIA_VIA45_1_2_58_58`, whose M4 pad is 96 nm tall in the gated
+  way, into the top's cell of the same name (24 nm in the top's
+  database), which put M4 spacing and width markers at the top's grid
+  vias and shorted VDD, VSS and two spine nets where a signal wire ran on
+  the next track. Our checks on it passed: scan, four-state, flat timing
+  (setup +15.9 ps at SS, hold +3.0 ps at FF; through the ways' pins
+  +66.4 and +20.9 ps), IR (1.17% and 1.03%), targets (SLVT 4.18%, top
+  hold buffers 8.31%) and the views' model check.
+
+Mended in main since: the far half of each net over 75% of the slew
+limit goes behind a BUFx12 before the route, and the routed way is
+extracted and checked again (`flow/kemi_way/slew_mend.tcl`); the
+mirroring runs in a fixed setting (`flow/common/mirror.sh`); the way's
+via cells are renamed `kemi_way_VIA_*` when its GDS is written
+(`flow/kemi_way/gds_via_names.py`). wf8 and wf9build, fresh builds of
+the way at checkout paths of two lengths, gave the same GDS, DEF, netlist
+and swap list, and wf8's sign-off passed 28 checks with only `record`
+open on the moved figures: setup +9.5 ps, hold +2.3 ps, worst slew
+283.5 ps, 52.962 mW against the goal of 60.0 mW.
+
+Not done yet: the release run of a commit with these changes (about 5 h
+on this machine), and with it the top and the ECO signed off on the
+gated way and the ECO's layout on a rebuilt top. `signoff/pending` lists
+the top's and the ECO's `ir` tool rows; the way's `record` row is left
+out, since the release run's `--record` writes the moved figures and an
+empty pending row would fail.
 
 ## RTL freeze
 
