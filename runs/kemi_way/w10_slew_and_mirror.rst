@@ -220,7 +220,11 @@ wf8's sign-off
 ``power``, ``goals``, ``drc``, ``lvs``, ``ir``, ``equiv`` and ``rtl``
 among them, and failed only ``record`` on the moved figures (power
 52.962 mW against 81.94 mW, wire length 200,780 um against 211,870 um),
-which the release run's ``--record`` writes. Setup +9.5 ps, hold
+which the release run's ``--record`` writes. With its GDS written again
+by the rule of a6ef694 (the way's via cells renamed, below; ``make``
+redid only that file), a second sign-off gave the same: 28 passed,
+``drc`` and ``lvs`` among them, only ``record`` failed, with the same
+figures. Setup +9.5 ps, hold
 +2.3 ps, worst slew 283.5 ps at SS (``eco_slew4203/A``, the input of the
 BUFx12 that took the far load of ``_02123_``; the limit is 320 ps), and
 52.962 mW against the goal of 60.0 mW. The check lines are in
