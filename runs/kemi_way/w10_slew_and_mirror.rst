@@ -6,6 +6,8 @@ rel12 was the release run of 1.2 as planned: a fresh clone of ae91980 at
 (``/var/cache/kemi-fre/rel12_build``), ``make clean``,
 ``SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1 make signoff`` and ``make views``,
 started at 16:28:59. Its way did not sign off, so it is not a release.
+Its step results and sign-off lines are in
+``runs/kemi_fre/rel12_signoff_excerpt.txt``.
 The run went on to the top and the ECO; what they gave is in the section
 "The rest of rel12" below.
 
