@@ -97,11 +97,14 @@ foreach x $strap_x {
     -offset [expr {$x + $strap_width / 2 - $core_left}]
 }
 add_pdn_connect -grid core -layers {M1 M2}
-# The stacks' M3 pads sit on the M3 tracks. Off them by 3 nm, a wire two
-# tracks away came 15 nm from a pad, under the 18 nm spacing, and the hold
-# repair's route of run wg2 needed 28 iterations for such markers where the
-# grid on the tracks needed 8 (wg3).
-add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3}
+# The stacks' M3 pads stay where pdngen puts them, as in release 1.1. With
+# -ongrid {M3} they sat on the M3 tracks, and the hold repair's route of
+# run wg3 needed 8 iterations where wg2's needed 28 for markers of wires
+# two tracks from a pad; but pdngen then gave the stacks' via
+# VIA45_1_2_58_58 an M4 pad 96 nm tall, four times the minimum width, and
+# the top's sign-off judged 4,834 such pads inside the ways against rule
+# M4.W.3 (record runs/kemi_way/w10_slew_and_mirror.rst).
+add_pdn_connect -grid core -layers {M2 M5}
 
 # Register files
 # Their VDD and VSS pins are M4 bars across the full width, so the M5 straps

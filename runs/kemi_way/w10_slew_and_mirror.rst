@@ -308,3 +308,19 @@ signoff 1.6d) passed, 7 of 7 items::
 
   PASS  lvs          7 of 7 items passed, 371 s
 
+``--only drc`` on the same GDS (55 min 12 s, the command's 213 windows)
+no longer found the M4 spacing and bend markers at the top's grid vias,
+and failed on one rule::
+
+  fail rule/M4.W.3: 4834 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (495.31, 135.22) in kemi_fre, (495.43, 135.22) in kemi_fre, (495.12, 136.37) in kemi_fre and 4831 more; stock blocks have none
+
+(495.31, 135.22) lies inside W5: these are the way's own 96 nm pads
+(four times the 24 nm minimum width), which the way's sign-off, on its
+36 windows, did not report. Run by hand on wf8's floorplan, the way's
+grid script gave ``VIA45_1_2_58_58`` the 96 nm pad with
+``add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3}`` (and a
+second via ``VIA45_1_2_58_58_M3`` with a 24 nm pad), and only the 24 nm
+pad without ``-ongrid {M3}``, release 1.1's line. The grid script is back
+to release 1.1's line, and the stacks' M3 pads leave the tracks; no way
+has been built or signed off with it yet.
+

@@ -18,9 +18,11 @@ below). Its first release run, rel12 (commit ae91980), is not a release:
 its way failed sign-off on slew at one net, after a mirroring session
 that had given another result than the builds before it, and its top
 failed DRC and LVS where the top's GDS had merged a via cell of the way
-into its own. The three causes are mended in main; two fresh builds of
-the mended way at checkout paths of different lengths gave the same GDS,
-DEF and netlist, and one of them passed sign-off but for `record`. Release 1.1
+into its own, and on M4 pads of the way's grid of an illegal width. The
+causes are mended in main; two fresh builds of the way with the first
+two mended, at checkout paths of different lengths, gave the same GDS,
+DEF and netlist, and one of them passed sign-off but for `record`. The
+way's grid, set back to release 1.1's since, has not been built yet. Release 1.1
 (run rel10, commit c05d568) is the released design: its way is signed
 off, and its top and ECO are not, each with one tool row open and
 nothing else.**
@@ -272,9 +274,8 @@ this work and unchanged. What is in main:
   (`flow/kemi_way/macro_clocks.tcl`) fails when a macro clock pin is not
   behind its own bank's gate, and was seen to fail on a database with one
   pin moved back to the ungated tree.
-- A routed hold repair for the way (`flow/kemi_way/eco_hold.tcl`), the
-  threshold swaps again after its route, and the stacks' M3 pads on the
-  tracks. Before its route, each net with a load over 75% of the slew
+- A routed hold repair for the way (`flow/kemi_way/eco_hold.tcl`) and
+  the threshold swaps again after its route. Before its route, each net with a load over 75% of the slew
   limit has the far half of its loads put behind a BUFx12; after it, the
   way is extracted again, a net still over 90% is split and routed once
   more, and the stage fails if one is left (`flow/kemi_way/slew_mend.tcl`).
@@ -346,7 +347,11 @@ limit goes behind a BUFx12 before the route, and the routed way is
 extracted and checked again (`flow/kemi_way/slew_mend.tcl`); the
 mirroring runs in a fixed setting (`flow/common/mirror.sh`); the way's
 via cells are renamed `kemi_way_VIA_*` when its GDS is written
-(`flow/kemi_way/gds_via_names.py`). wf8 and wf9build, fresh builds of
+(`flow/kemi_way/gds_via_names.py`); on rel12's top, merged again, `lvs`
+passed and `drc` kept one rule, M4.W.3, on 4,834 of the ways' own M4
+pads, 96 nm tall, which the way's grid got with its stacks' M3 pads on
+the tracks (`-ongrid {M3}`). The grid script is back to release 1.1's
+line since; no way has been built with it yet. wf8 and wf9build, fresh builds of
 the way at checkout paths of two lengths, gave the same GDS, DEF, netlist
 and swap list, and wf8's sign-off passed 28 checks with only `record`
 open on the moved figures: setup +9.5 ps, hold +2.3 ps, worst slew
