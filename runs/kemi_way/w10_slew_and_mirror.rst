@@ -302,6 +302,25 @@ the flops 81.0 ps at SS and 58.0 ps at FF (rel10: 62.4 and 57.5), the
 spine 17.3 ps before the ways' mean at SS (rel10: 3.6), worst neighbor
 hold W3-spine 20.9 ps at FF.
 
+The ECO's steps ran on rel12's top. ``eco_flow`` took 1 h 29 min 29 s
+(5,369 s): the patch stage found the same 6 endpoints that differ in
+function as in rel10, added 93 cells and 93 nets, and removed 40 cells of
+the old cones; ``make`` wrote the except list from that report
+(``build/eco/kemi_fre_eco.except.toml``, 40 cells, PR3). Placement put 94
+new cells between x 317.5 and 352.6 um and y 111.2 and 135.5 um, with one
+buffer for the five new loads of ``_20404_``; 204 nets changed their
+pins, 110 of them had wires, and 52,298 unchanged nets kept theirs. The
+repair route moved 17 unchanged nets, one of them a clock leaf net
+(``clknet_leaf_52_u_parser.beat_clk``). 11 cells went to SLVT, and the
+final report read setup +21.0 ps at SS and hold +3.0 ps at FF. The ECO's
+sign-off passed ``frozen`` (7 of 7, with the generated list), ``equiv``,
+``bench`` (15 items), ``electrical``, ``slack`` and ``routing``, failed
+``lvs`` on the short above, and left ``ir`` open on its tool row (4.47%,
+3.93%); it had not ended when this record was written (``drc`` runs
+last), and ``eco_release`` had just started. Our checks on the ECO's
+layout that had ended passed: ``eco_scan``, ``eco_targets`` and
+``eco_views``.
+
 With the renamed via cells, ``signoff run signoff/kemi_fre.toml --only
 lvs`` on the merged-again GDS (rel12's top database, DEF and netlist,
 signoff 1.6d) passed, 7 of 7 items::
