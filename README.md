@@ -341,6 +341,10 @@ record `runs/kemi_way/w10_slew_and_mirror.rst`) did not give a release:
   (setup +15.9 ps at SS, hold +3.0 ps at FF; through the ways' pins
   +66.4 and +20.9 ps), IR (1.17% and 1.03%), targets (SLVT 4.18%, top
   hold buffers 8.31%) and the views' model check.
+- The ECO on that top (1 h 29 min) changed the same 6 endpoints as in
+  rel10, added 94 cells and swept 40, and its sign-off passed `frozen`
+  with the except list that `make` wrote from the patch stage (40 cells),
+  and failed `lvs` on the same short as the top.
 
 Mended in main since: the far half of each net over 75% of the slew
 limit goes behind a BUFx12 before the route, and the routed way is
@@ -358,8 +362,8 @@ open on the moved figures: setup +9.5 ps, hold +2.3 ps, worst slew
 283.5 ps, 52.962 mW against the goal of 60.0 mW.
 
 Not done yet: the release run of a commit with these changes (about 5 h
-on this machine), and with it the top and the ECO signed off on the
-gated way and the ECO's layout on a rebuilt top. `signoff/pending` lists
+on this machine), and with it the way on release 1.1's grid line, and the
+top and the ECO signed off on the gated way. `signoff/pending` lists
 the top's and the ECO's `ir` tool rows; the way's `record` row is left
 out, since the release run's `--record` writes the moved figures and an
 empty pending row would fail.
