@@ -38,8 +38,17 @@ name = "rst_n"
 input_ns = [0.0, 0.700]
 driver = "BUFx4_ASAP7_75t_L"
 
+# In shift mode the top's 4.0 ns at its pin and up to 0.5 ns of the
+# spine's tree to the way's pin
 [[timing.port]]
 name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
 input_ns = [0.0, 0.700]
 driver = "BUFx4_ASAP7_75t_L"
 
@@ -50,21 +59,21 @@ load_ff = 3
 
 # Chain ports meet the neighboring way, or the spine, across a channel of
 # at most 12 um. The output budget of one side is the input path of the
-# other, so 250 ps in plus 660 ps out fit in the 913 ps left after setup
-# uncertainty.
+# other, so 270 ps in plus 660 ps out cover the 913 ps left after setup
+# uncertainty and 17 ps of channel wire.
 [[timing.port]]
 name = "exp_in_*"
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.270]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "cfg_in_*"
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.270]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.270]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]

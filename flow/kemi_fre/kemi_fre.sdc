@@ -31,10 +31,9 @@ if {[llength $typical_only]} {
   set_timing_derate -late 1.10 -cell_delay $typical_only
 }
 
-# Scan enable is low in func and high in shift, and never switches within a mode
-if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-} else {
+# Scan enable is static low in func mode. In shift mode it is timed from
+# its port budget to every scan flop and clock gate, the ways' included.
+if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
