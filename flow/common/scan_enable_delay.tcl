@@ -6,8 +6,8 @@
 # sees these paths. The first flops of the buffer tree would be reached
 # sooner than the clock's late arrival at them, less its early arrival at
 # the reference register, plus hold and uncertainty. Enough delay is put
-# ahead of the tree by construction instead: a chain of BUFx2 (RVT), each
-# about 13 ps at FF and 24 ps at SS with a light load, between the port's
+# ahead of the tree by construction instead: a chain of BUFx2 (LVT), each
+# about 11 ps at FF and 19 ps at SS with a light load, between the port's
 # net and the tree that repair_design builds next. In func mode the chain
 # is not timed; in shift mode its setup costs nothing of the 10 ns cycle.
 #
@@ -19,9 +19,9 @@ source flow/common/scan_ports.tcl
 
 proc scan_enable_delay {stages} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   if {$master eq "NULL"} {
-    utl::error FLW 170 "BUFx2_ASAP7_75t_R is not loaded"
+    utl::error FLW 170 "BUFx2_ASAP7_75t_L is not loaded"
   }
   set net [port_inside_net scan_en]
   set loads {}

@@ -26,10 +26,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 source flow/kemi_fre/check_ways.tcl
 
 # Delay ahead of the scan enable's tree for hold in shift mode
-# (flow/common/scan_enable_delay.tcl): 8 stages, about 105 ps at FF against
+# (flow/common/scan_enable_delay.tcl): 10 stages, about 110 ps at FF against
 # about 85 ps that the first spine flops need.
 source flow/common/scan_enable_delay.tcl
-scan_enable_delay 8
+scan_enable_delay 10
 
 # The stitched scan enable reaches every flop and needs a buffer tree, but
 # repair_design leaves alone a net that case analysis holds. The enable is
