@@ -77,7 +77,7 @@ named by their plusargs.
    * - R2
      - high
      - A frame ends with a hash write to way 0 and the enable, and the next packet reaches way 0 before the hash word does, so the flow is split.
-     - After a way write the decoder waits eight cycles, longer than the chain to the outermost way, before it executes a global write or a read.
+     - After a hash write that is accepted the decoder waits eight cycles, longer than the chain to the outermost way, before it executes a global write or a read.
      - ``test=config``
    * - R3
      - high
@@ -107,7 +107,7 @@ named by their plusargs.
    * - R8
      - high
      - A read of ``STATUS`` followed by a write that clears it returned the new value, since the selector captured the register four cycles after the decoder moved on.
-     - The decoder captures a global register when it executes the read, a way samples its register when the read reaches it, and the decoder waits eight cycles after a read.
+     - The decoder captures a global register when it executes the read, a way samples its register when the read reaches it, and the decoder waits eight cycles after a read and 13 cycles between global reads.
      - ``test=config``
    * - R9
      - high

@@ -136,12 +136,14 @@ network byte order, so the first byte of the address on the wire is bit 31.
 
 Stamps count ticks of a 40-bit counter. A prescaler counts clock edges, and
 at the edge at which it would reach ``TICK_DIV`` it returns to 0 and the
-counter advances by one. Both are 0 after reset, and a write of ``TICK_DIV``
-clears the prescaler. The stamp of a lookup is the counter's value in the cycle
-that ends with the edge at which the packet's first beat is accepted. A sweep
-or read takes the counter's value in the cycle in which it enters the
-pipeline, which is the value that a beat accepted two cycles before would
-have. Counts wrap at their width.
+counter advances by one. Both are 0 after reset, and the prescaler counts
+from the second edge at which ``rst_n`` is high. A write of ``TICK_DIV``
+clears the prescaler, and a ``TICK_DIV`` write at the edge at which the
+prescaler wraps still advances the counter. The stamp of a lookup is the
+counter's value in the cycle that ends with the edge at which the packet's
+first beat is accepted. A sweep or read takes the stamp of a beat accepted in
+its place, the counter's value two cycles before it enters the pipeline.
+Counts wrap at their width.
 
 A status record answers a read command. A global register is sampled when
 the decoder executes the read, and a way register when the way builds the
@@ -175,7 +177,7 @@ first byte of the frame, and two-byte fields are big-endian.
 1. The EtherType is at bytes 12 and 13. While it is a tag type and fewer
    than two tags have been skipped, the tag is skipped and the next
    EtherType is read four bytes later. The header length is ``L = 14 + 4v``
-   for ``v`` tags.
+   for ``v`` tags. EtherTypes and tags are read whatever ``tkeep`` holds.
 2. EtherType 0x0800 with ``tkeep`` covering bytes 0 to ``L + 19``, IPv4
    version 4 and a header length of at least 5 words makes a lookup. The
    pair is taken from bytes ``L + 12`` to ``L + 19`` and the length from
@@ -241,13 +243,16 @@ A read returns one status record with the value of one register at that point
 of the order.
 
 Sweeps and reads enter the pipeline only in cycles in which no lookup enters.
+No sweep enters while the decoder holds commands of a configuration beat.
 Ageing sweeps run while ``CTRL.ENABLE`` is 1 and ``TIMEOUT`` is not zero. They
 walk the slots in the order index 0 of ways 0 to ``WAYS - 1``, then index 1,
-and so on, wrapping after index 255. A flush walks all slots once in the same
-order, starting at index 0 of way 0, and has priority over ageing sweeps.
-Under traffic that fills every cycle with a lookup, no sweep runs. On an idle
-link with the host ready, a flush issues one sweep a cycle and takes about
-``WAYS x 256`` cycles.
+and so on, wrapping after index 255. The ageing walk starts at index 0 of
+way 0 after reset and goes on from where it stopped after a flush. A flush
+walks all slots once in the same order, starting at index 0 of way 0, and has
+priority over ageing sweeps. Under traffic that fills every cycle with a
+lookup, no sweep runs. On an idle link with the host ready, a flush issues one
+sweep a cycle and takes about ``WAYS x 256`` cycles. Configuration frames sent
+back to back slow a flush but do not stop it.
 
 Export stream
 -------------
@@ -294,9 +299,10 @@ Slot 0 holds the command count ``N`` in bits 15:0 of its header; its data word
 is ignored. Slots 1 to ``N`` are commands. A command is executed only when all
 eight of its bytes are covered by ``tkeep``. Slots after slot ``N``, and slots that
 the frame does not contain in full, are never executed. If slot 0 itself is not fully
-covered, no command of the frame is executed. A frame that ends before
-slot ``N``, and a slot up to ``N`` that ``tkeep`` does not fully cover, set
-``STATUS.CFG_ERROR``. ``CFG_FRAMES`` counts a frame at its first beat.
+covered, no command of the frame is executed. A slot up to ``N`` that
+``tkeep`` does not fully cover sets ``STATUS.CFG_ERROR``, and a frame that
+ends before slot ``N`` sets it after the commands of its last beat.
+``CFG_FRAMES`` counts a frame at its first beat.
 
 .. list-table::
    :header-rows: 1
@@ -313,10 +319,19 @@ slot ``N``, and a slot up to ``N`` that ``tkeep`` does not fully cover, set
 Commands are executed in slot order, and each sees the effect of the commands
 before it. A packet that follows a configuration frame sees the effect of
 every command in the frame. A read returns its status record in the export
-stream after every record of the operations admitted before it. A write to a
-way register is carried to the way on the configuration chain, and after a
-way write or a read the decoder waits eight cycles before it executes its next
-command, so that every way has applied the write or sampled the read.
+stream after every record of the operations admitted before it.
+
+The decoder executes the first command of a beat in the third cycle after the
+edge that accepts it, later while it waits after an earlier command, for a
+read until an export credit is free, or, for a global write, for sweeps
+admitted before it. A global write takes effect at
+the edge that ends that cycle. A hash write that is accepted is carried to the
+way on the configuration chain. A refused hash write and a write to ``WAY_ID``
+or an undefined way address are not sent on the chain and are followed by no
+wait. After a hash write that is accepted, or a read, the decoder waits eight
+cycles before it executes its next command, so that every way has applied the
+write or sampled the read, and it executes a global read no sooner than 13
+cycles after the previous global read.
 
 A write to an undefined address or to a read-only register is ignored. A
 read of an undefined address returns zero.
@@ -388,12 +403,15 @@ Global registers
      - 0x4B46_0008
      - 0x4B46_0000 plus ``WAYS``
 
+Registers are 32 bits. RW registers read back as written (``CTRL.FLUSH``
+aside, as its row says), and unused bits read 0. Counters wrap.
+
 ``CLEAN`` is 1 after reset, since initialisation empties the table. It is
 set when a flush completes while ``ENABLE`` was 0 for the whole flush, and
 cleared when ``ENABLE`` is set. A flush completes when its last sweep has been
 admitted, and ``CTRL.FLUSH`` then reads 0. Any later operation comes after
 that sweep in the order. ``INIT_DONE`` is set at the end of
-the table initialisation. Counters are 32 bits wide and wrap.
+the table initialisation.
 
 Way registers
 -------------
@@ -467,6 +485,8 @@ Requests that meet
      - refused and flagged
    * - configuration and traffic
      - packets after a frame see all of its commands
+   * - register write and sweeps in flight
+     - sweeps admitted before the write are judged with the old ``TIMEOUT`` and ``ENABLE``
    * - read and eviction records
      - in admission order in the export stream
    * - two records in one beat

@@ -194,15 +194,20 @@ Configuration path
 
 The decoder holds one beat of configuration slots and keeps ``s_axis_tready``
 low while any of them is still to be executed. A global write takes one
-cycle. A way write goes out on both chain branches as a header word and a data
-word. Each hop is one cycle, so the outermost way applies a write four cycles
-after the decoder sends it. After a way write or a read the decoder waits
-eight cycles before its next command, so that an enable never overtakes a hash
-word, a read never overtakes a write and a write never overtakes a read. The
-registered ``s_axis_tready`` cannot fall in time for the beat after a
-configuration beat, so the ready register is cleared at the edge that accepts
-a configuration beat, from an EtherType decode of the beat at the port. No
-beat follows until the decoder has finished.
+cycle, once any wait after an earlier command has ended and every sweep
+admitted before it has reached stage A, where sweeps read ``TIMEOUT``. A hash
+write that is accepted goes out on both chain branches as a header word and a
+data word. Each hop is one cycle, so the outermost way applies a write four
+cycles after the decoder sends it. After such a write or a read the decoder
+waits eight cycles before its next command, so that an enable never overtakes
+a hash word, a read never overtakes a write and a write never overtakes a
+read. It executes a global read no sooner than 13 cycles after the previous
+global read, because the selector holds one captured value until the status
+record is built, 8 + ``WAYS/2`` cycles after the read. The registered
+``s_axis_tready`` cannot fall in time for the beat after a configuration
+beat, so the ready register is cleared at the edge that accepts a
+configuration beat, from an EtherType decode of the beat at the port. No beat
+follows until the decoder has finished.
 
 A read of any register, way or global, travels the lookup pipeline as a read
 operation. Like a sweep it needs two free credits. The decoder captures a global register's value when it executes
@@ -215,10 +220,11 @@ Sweeps
 ------
 
 The selector issues a sweep in a cycle with no lookup or read when two
-credits are free. A flush walks the ``WAYS x 256`` slots once; the ageing walk continues from where
-it stopped. The sweep's response comes from the named way. The decision is
-stage A and B as for a lookup, with the window, and produces an eviction when
-the rule of the interface holds.
+credits are free and the decoder holds no command. A flush walks the
+``WAYS x 256`` slots once; the ageing walk continues from where it stopped.
+The sweep's response comes from the named way. The decision is stage A and B
+as for a lookup, with the window, and produces an eviction when the rule of
+the interface holds.
 
 Reset and initialisation
 ------------------------
@@ -615,8 +621,8 @@ table after every write, and that no pair stands in two ways.
 The figures are from one run of ``make model`` with four threads. The models
 leave out byte counts, first-seen stamps, the wrap of the stamp counter, reads
 in the pipeline model, configuration writes, reset and initialisation, and the
-decoder's wait after a read. The pipeline model has ageing sweeps with a
-timeout of zero ticks only.
+decoder's waits after a read and between global reads. The pipeline model
+has ageing sweeps with a timeout of zero ticks only.
 
 The messages model found two faults in an earlier version of these rules,
 and both became directed tests of the bench run ``test=protocol``, together

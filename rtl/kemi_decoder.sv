@@ -2,8 +2,8 @@
 // slots of its frame in a pending mask, and we move the lowest pending slot into
 // the command register and execute it there. Way writes leave on the
 // configuration chain as a header and a data word, reads go to the selector, and
-// global writes are applied here. After a way write or a read the next command
-// waits CHAIN_DRAIN cycles.
+// global writes are applied here. After a hash write that goes out on the chain,
+// or a read, the next command waits CHAIN_DRAIN cycles.
 module kemi_decoder
   import kemi_pkg::*;
 (
