@@ -141,7 +141,10 @@ counted in either mean.
      - 4,000 ps
 
 An input budget is the latest arrival at the pin, and an output budget is the
-output delay that the receiving side takes out of the cycle.
+output delay that the receiving side takes out of the cycle. ``scan_en`` is
+static in func mode, held at 0, and its 375 ps there is not timed. In shift
+mode its 4,000 ps is timed to every scan flop and clock gate, those of the
+ways included.
 ``s_axis_tready`` gets the export stream's 425 ps because the MAC decides its
 next beat from it in the same cycle.
 

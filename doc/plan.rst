@@ -245,7 +245,10 @@ Clocking and test
 There is one clock. Wide registers are gated by clock gates behind the
 ``kemi_clock_gate`` wrapper, whose test enable is ``scan_en``. Full scan uses
 muxed scan flops, two chains in each way and two in the spine, 18 in all.
-Modes are ``func`` (941 ps) and ``shift`` (10 ns, ``scan_en`` high).
+Modes are ``func`` (941 ps, ``scan_en`` held low) and ``shift`` (10 ns),
+in which ``scan_en`` is timed to every scan flop and clock gate. A chain of
+BUFx2 cells ahead of the enable's tree, six in a way and ten at the top,
+keeps its hold with a minimum delay of 0 at the pin.
 
 Size and way count
 ------------------
@@ -450,24 +453,31 @@ setup uncertainty, 913 ps remain for a path that crosses a way's boundary.
      - Outside the way
      - Inside the way
      - Reason
-   * - ``key_*``, ``cmt_*``, ``rst_n``, ``scan_en`` (in)
+   * - ``key_*``, ``cmt_*``, ``rst_n`` (in)
      - 700 ps
      - 213 ps
      - the spine's broadcast and commit registers sit up to half the strip
        (about 340 um) away, and the way registers each input first
+   * - ``scan_en`` (in, shift mode)
+     - 4,500 ps
+     - 5,472 ps
+     - the top's 4,000 ps at its pin and up to 500 ps of the spine's tree;
+       in func mode ``scan_en`` is held at 0 and not timed
    * - ``rsp_*`` (out)
      - 700 ps
      - 213 ps
      - outputs come from registers; the spine's input register is far away
    * - ``exp_in_*``, ``cfg_in_*``, ``scan_in`` (in)
-     - 250 ps
-     - 663 ps
+     - 270 ps
+     - 643 ps
      - the sender's output register and a channel of at most 12 um; the way
        crosses its own width to its output register
    * - ``exp_out_*``, ``cfg_out_*``, ``scan_out`` (out)
      - 660 ps
      - 253 ps
-     - the receiver's input path; 250 + 660 fits in 913
+     - the receiver's input path; 270 + 660 = 930 covers the 913 ps and 17
+       ps of channel wire, so two ways that meet their own budgets meet the
+       path between them
    * - ``way_id`` (in)
      - 50 ps
      - rest
