@@ -7,15 +7,16 @@
 # sooner than the clock's late arrival at them, less its early arrival at
 # the reference register, plus hold and uncertainty. Enough delay is put
 # ahead of the tree by construction instead: a chain of BUFx2 (LVT), each
-# about 11 ps at FF and 19 ps at SS with a light load, between the port's
-# net and the tree that repair_design builds next. In func mode the chain
-# is not timed; in shift mode its setup costs nothing of the 10 ns cycle.
+# about 11 ps at FF and 19 ps at SS with a light load, between the port and
+# the tree that repair_design has built. In func mode the chain is not
+# timed; in shift mode its setup costs nothing of the 10 ns cycle.
 #
-# Call after scan stitching and before the repair_design that buffers the
-# enable: scan_enable_delay STAGES. The cells stand at the port and are
-# legalized with the rest; global_connect later gives them their supplies.
-
-source flow/common/scan_ports.tcl
+# Call after the repair_design that buffers the enable: scan_enable_delay
+# STAGES. Put ahead of that repair, the chain's last net kept all the flops
+# unbuffered, since the repair saw no violation on the new cells (3,885
+# loads on one BUFx2 in rel13's first way). The cells stand at the port
+# and are legalized with the rest; global_connect later gives them their
+# supplies.
 
 proc scan_enable_delay {stages} {
   set block [ord::get_db_block]
@@ -23,7 +24,7 @@ proc scan_enable_delay {stages} {
   if {$master eq "NULL"} {
     utl::error FLW 170 "BUFx2_ASAP7_75t_L is not loaded"
   }
-  set net [port_inside_net scan_en]
+  set net [[$block findBTerm scan_en] getNet]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {

@@ -25,18 +25,18 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 source flow/kemi_fre/check_ways.tcl
 
-# Delay ahead of the scan enable's tree for hold in shift mode
-# (flow/common/scan_enable_delay.tcl): 10 stages, about 110 ps at FF against
-# about 85 ps that the first spine flops need.
-source flow/common/scan_enable_delay.tcl
-scan_enable_delay 10
-
 # The stitched scan enable reaches every flop and needs a buffer tree, but
 # repair_design leaves alone a net that case analysis holds. The enable is
 # freed for this one repair and held low again after it.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Delay ahead of the scan enable's tree for hold in shift mode
+# (flow/common/scan_enable_delay.tcl): 10 stages, about 110 ps at FF against
+# about 85 ps that the first spine flops need.
+source flow/common/scan_enable_delay.tcl
+scan_enable_delay 10
 
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap

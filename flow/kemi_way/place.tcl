@@ -57,18 +57,18 @@ foreach blockage [$block getBlockages] {
 source flow/common/scan_stitch.tcl
 source flow/common/check_macros.tcl
 
-# Delay ahead of the scan enable's tree for hold in shift mode
-# (flow/common/scan_enable_delay.tcl): 6 stages, about 66 ps at FF against
-# about 55 ps that the first flops need.
-source flow/common/scan_enable_delay.tcl
-scan_enable_delay 6
-
 # The stitched scan enable reaches every flop and needs a buffer tree, but
 # repair_design leaves alone a net that case analysis holds. The enable is
 # freed for this one repair and held low again after it.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Delay ahead of the scan enable's tree for hold in shift mode
+# (flow/common/scan_enable_delay.tcl): 6 stages, about 66 ps at FF against
+# about 55 ps that the first flops need.
+source flow/common/scan_enable_delay.tcl
+scan_enable_delay 6
 
 # Legalize
 detailed_placement
