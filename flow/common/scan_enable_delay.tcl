@@ -14,9 +14,10 @@
 # Call after the repair_design that buffers the enable: scan_enable_delay
 # STAGES. Put ahead of that repair, the chain's last net kept all the flops
 # unbuffered, since the repair saw no violation on the new cells (3,885
-# loads on one BUFx2 in rel13's first way). The cells stand at the port
-# and are legalized with the rest; global_connect later gives them their
-# supplies.
+# loads on one BUFx2 in rel13's first way). Nets and cells have names of
+# their own, since a written netlist cannot hold a wire and a cell of one
+# name. The cells stand at the port and are legalized with the rest;
+# global_connect later gives them their supplies.
 
 proc scan_enable_delay {stages} {
   set block [ord::get_db_block]
@@ -43,7 +44,7 @@ proc scan_enable_delay {stages} {
   set from $net
   for {set stage 0} {$stage < $stages} {incr stage} {
     set inst [odb::dbInst_create $block $master "scan_en_delay_$stage"]
-    set to [odb::dbNet_create $block "scan_en_delay_$stage"]
+    set to [odb::dbNet_create $block "scan_en_delayed_$stage"]
     [$inst findITerm A] connect $from
     [$inst findITerm Y] connect $to
     $inst setLocation $x $y
