@@ -26,12 +26,11 @@ foreach inst [$block getInsts] {
 # the 4 to 6 ps that a flat top costs inside the way. The other half is for
 # the route below, which moves every wire, clock wires too: in run wg2 it
 # moved hold by up to 4.6 ps on endpoints that it did not touch (copies of
-# g_stage[7], whose clock wires changed). The cell takes from setup: an
-# HB1xp67 about 50 ps at SS, a BUFx2 about 20 ps (11 ps of hold at FF). An
-# endpoint with 70 ps of setup to spare gets the HB1xp67, one with 35 ps
-# the BUFx2, and one with less is left to the report. In rel13's first way
-# an HB1xp67 on input_key[63], which had passed the earlier rule of 40 ps,
-# left it 17.9 ps short of setup after the route.
+# g_stage[7], whose clock wires changed). The cell takes from setup, and
+# an endpoint without 70 ps of setup to spare is left to the report. In
+# rel13's first two ways the cell and the route took about 60 ps from
+# input_key[63] (45.9 ps to spare, then 17.9 ps short with an HB1xp67 and
+# 13.7 ps short with a BUFx2), whose hold stood at 9.4 ps without a cell.
 set margin 10.0
 set endpoints {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
@@ -42,14 +41,12 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direc
   if {$slack >= $margin} {
     continue
   }
-  set spare [get_property $pin slack_max]
-  if {$spare < 35} {
+  if {[get_property $pin slack_max] < 70} {
     utl::warn FLW 151 [format "%s has %.1f ps of hold and no setup to spare" [get_full_name $pin] $slack]
     continue
   }
-  set cell [expr {$spare < 70 ? "BUFx2_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
-  utl::info FLW 152 [format "%s hold slack %.1f ps, setup %.1f ps: %s" [get_full_name $pin] $slack $spare $cell]
-  lappend endpoints [list $pin $cell]
+  utl::info FLW 152 [format "%s hold slack %.1f ps" [get_full_name $pin] $slack]
+  lappend endpoints $pin
 }
 utl::info FLW 150 "[llength $endpoints] endpoints short of $margin ps of hold"
 
@@ -84,9 +81,8 @@ if {[llength $endpoints] || [llength $far_nets]} {
     split_net $net
   }
   unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
-  foreach entry $endpoints {
-    lassign $entry pin cell
-    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+  foreach pin $endpoints {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
   }
   set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_L]
   place_and_route $before ""
