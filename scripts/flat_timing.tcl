@@ -233,6 +233,24 @@ close $crossing
 report_checks -path_delay max -through $boundary -group_path_count 5 -digits 1 > $report.crossing_setup.rpt
 report_checks -path_delay min -through $boundary -group_path_count 5 -digits 1 > $report.crossing_hold.rpt
 
+# Scan enable and neighbor chains
+# Reported for the run records, and not judged here: scan_en from its port
+# to every scan flop and clock gate, and the chain paths through the ways'
+# chain inputs, which start at the sending way's or the spine's register.
+set chain_inputs {}
+foreach way $ways {
+  lappend chain_inputs {*}[get_pins -quiet [get_full_name $way]/exp_in_*] \
+    {*}[get_pins -quiet [get_full_name $way]/cfg_in_*] {*}[get_pins -quiet [get_full_name $way]/scan_in*]
+}
+set ports [open $report.ports.rpt w]
+puts $ports [format "%-14s %10s %10s" paths setup hold]
+puts $ports [format "%-14s %10s %10s" scan_en [worst max -from [get_ports scan_en]] [worst min -from [get_ports scan_en]]]
+puts $ports [format "%-14s %10s %10s" chain_inputs [worst max -through $chain_inputs] [worst min -through $chain_inputs]]
+close $ports
+report_checks -path_delay max -from [get_ports scan_en] -digits 1 >> $report.ports.rpt
+report_checks -path_delay min -from [get_ports scan_en] -digits 1 >> $report.ports.rpt
+report_checks -path_delay max -through $chain_inputs -digits 1 >> $report.ports.rpt
+
 # Summary for the wrapper
 set setup [worst max]
 set hold [worst min]
