@@ -95,3 +95,9 @@ wf5,kemi_way,6_final,n/a,n/a,n/a,n/a,n/a,n/a,"second fresh clone of 61679b2 besi
 rel12,kemi_way,signoff,8.3,n/a,6.0,0,0,2936,"release run of 1.2 from a fresh clone of ae91980 (make clean, SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1 make signoff, make views from 16:28:59): way flow 1 h 2 min 23 s; tree stage's mirroring gave 7,398 cells against wf4's 7,399 on the same 4_1_cts.odb; sign-off and --release FAIL on electrical alone (net2779 up to 360.3 ps at SS after the hold repair's route; 27 and 28 passed); power 52.959 mW; not a release"
 wf8,kemi_way,signoff,9.47,n/a,2.25,0,0,2938,"fresh clone of bc97726 (far half of each net over 75% of slew behind a BUFx12, a second extraction and route after the hold repair, mirroring in a fixed setting) at /work/wf8: 1 h 12 min beside wf9build and rel12's top; 14 nets split, route clean, no pin over 90% after it; sign-off 28 passed, failed record alone (moved figures); worst slew 283.5 ps; power 52.962 mW (goal 60.0)"
 wf9build,kemi_way,6_final,n/a,n/a,n/a,n/a,n/a,n/a,"fresh clone of bc97726 at /work/wf9build beside wf8: 6_final.gds, 6_final.def, netlist, swap list and picture the same as wf8's byte for byte; databases from the global route's first repair session on differ in bytes that are not in the DEF; not signed off"
+rel13a,kemi_way,3_place,n/a,n/a,n/a,n/a,n/a,n/a,"fresh clone of ce1f0ee (scan_en timed in shift mode, chain inputs 270 ps, a BUFx2 chain ahead of the enable's tree): stopped when main's way placement of the same commit failed, FLW-0170 BUFx2_ASAP7_75t_R not loaded (the flows load LVT and SLVT only)"
+rel13b,kemi_way,4_cts,n/a,n/a,n/a,n/a,n/a,n/a,"fresh clone of 19d9320: the chain stood ahead of the enable's repair_design, which then built no tree; one BUFx2 drove 3,885 loads (shift setup -10,492.9 ps at SS on placement parasitics at 4_cts); stopped"
+rel13c,kemi_way,signoff,-19.8,n/a,7.2,0,0,2930,"fresh clone of ff78fd3: way flow 1 h 7 min; sign-off FAIL 18 passed: netlist with a wire and a cell named scan_en_delay_0 (gatesim, equiv, rtl, structure, crossings, power, ir, goals), partial parasitics on the six chain nets, setup -19.8 ps at SS on key_data[63] to input_key[63] behind the hold repair's HB1xp67"
+rel13d,kemi_way,signoff,-13.7,n/a,8.1,0,0,2930,"fresh clone of 3686a02 (names apart, hold repair cell by setup spare): way flow 1 h 4 min; sign-off FAIL on slack alone, 27 passed: input_key[63] -13.7 ps at SS with a BUFx2 from the hold repair (45.9 ps spare before it); power 53.03 mW; hold +8.1 ps (FF)"
+rel13w,kemi_way,signoff,10.9,n/a,3.7,0,0,2930,"rel13: rel13d's clone from the way's hold repair on at b6d635a (no delay cell under 70 ps of setup spare; 47 HB1xp67, 14 endpoints left): 20 min 36 s; SIGNOFF PASS 28, --release PASS 29; power 53.018 mW (goal 60.0), worst slew 249.3 ps, IR 0.195%; scan_en shift setup +4,109.6 ps (SS), hold +42.8 ps (FF); chain inputs +322.3 ps (func SS)"
+rel13f,kemi_fre,signoff,17.4,n/a,0.3,0,0,7659,"rel13 top on rel13w's way (b6d635a): flow 2 h 26 min 55 s; SIGNOFF OPEN 28 passed, open ir (tool row 4.47%/3.94%), --release FAIL on ir alone (29 passed); 438.08 mW; shift setup +3,690.0 ps with scan_en timed; own checks pass (flat +10.8/+0.3, ir 1.23%/1.09%, SLVT 4.13%); ECO steps left out"

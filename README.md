@@ -12,27 +12,24 @@ each with 256 records in eight `fakeregfile_128x64` macros, 64 macros in all.
 
 ![Routed top (release run rel7): eight ways, the spine between W3 and W4, pins over the spine](runs/kemi_fre_routed.png)
 
-**Status: main holds release 1.2 in progress, which gates the register
-files' clocks per bank to cut the way's power (section Release 1.2
-below). Its first release run, rel12 (commit ae91980), is not a release:
-its way failed sign-off on slew at one net, after a mirroring session
-that had given another result than the builds before it, and its top
-failed DRC and LVS where the top's GDS had merged a via cell of the way
-into its own, and on M4 pads of the way's grid of an illegal width. The
-causes are mended in main; two fresh builds of the way with the first
-two mended, at checkout paths of different lengths, gave the same GDS,
-DEF and netlist, and one of them passed sign-off but for `record`. The
-way's grid, set back to release 1.1's since, has not been built yet. Release 1.1
-(run rel10, commit c05d568) is the released design: its way is signed
-off, and its top and ECO are not, each with one tool row open and
-nothing else.**
+**Status: rel13, a fresh build of main at commit b6d635a, signed off the
+way (SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed) and left the top SIGNOFF OPEN with only `ir` open on its tool
+row (28 passed; `--release` FAIL on `ir` alone, 29 passed).
+It is the first run with `scan_en` timed in shift mode at both levels and
+the way's chain inputs at 270 ps (record
+`runs/kemi_fre/rel13_constraints.rst`), and it builds release 1.2's
+design, whose register files' clocks are gated per bank (section Release
+1.2 below). The release 1.1 ECO was not rebuilt in rel13. Release 1.1
+(run rel10, commit c05d568) is the released design, signed off against the
+constraints before rel13's, in which `scan_en` was timed in no mode and
+the chain budgets left 3 ps uncovered.**
 
 | Release | Builds from | Release run | What it is |
 |---|---|---|---|
 | 1.0 | commit 4edab05 | rel5 | the first signed-off way and the top open on `ir` |
 | 1.0.1 | commit 5c1fe2e | rel7 | 1.0 rebuilt from a clean checkout |
 | 1.1 | commit c05d568 | rel10 | 1.0.1 with the 0x9100 tag ECO on the released top |
-| 1.2 | main (in progress) | none yet (rel12, of ae91980, failed the way's slew and the top's DRC and LVS) | the way's register file clocks gated per bank |
+| 1.2 | main (in progress) | none yet (rel12, of ae91980, failed the way's slew and the top's DRC and LVS; rel13, of b6d635a, built it without the ECO, with the constraints below) | the way's register file clocks gated per bank |
 
 Each release builds only from its own commit. Main can no longer rebuild
 1.0.1's way or 1.1's top: the way's mirroring lists, which set rel7's
@@ -62,38 +59,38 @@ four-state, flat timing, clock, IR, targets and the views' model check.
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV derates and
-28 ps of setup uncertainty, all from the release run rel10 of 1.1 (commit
-c05d568) unless the row names another run; its released levels gave the
-figures of rel7, the run of 1.0.1. Run names refer to
-`runs/runs.csv` and the records under `runs/`; rel5 is release 1.0.
+28 ps of setup uncertainty, all from rel13 (commit b6d635a, record
+`runs/kemi_fre/rel13_constraints.rst`) unless the row names another run.
+Run names refer to `runs/runs.csv` and the records under `runs/`; rel10 is
+release 1.1. The `scan_en` and chain rows come from
+`scripts/port_slack.tcl` on the way's sign-off netlist and from the flat
+timing check's report of those paths.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | 1 packet per cycle | 1.0000 (1536 beats in 1536 cycles, every beat evicting) | bench `test=workload` |
-| Way sign-off | SIGNOFF PASS | PASS, 28 passed; `--release` PASS, 29 passed | rel10 |
-| Way setup, hold | >= 0 at SS and FF | +12.3 ps, +5.0 ps (rel6 and rel3 the same; rel5 +20.6, +1.0 before the mirroring fix) | rel10 |
-| Way slew | 320 ps (kit) | 300.9 ps at SS | rel10 |
-| Way static IR drop | 0.5% | 0.183% VDD, 0.162% VSS (1.28 mV) | rel10 |
-| Way power | (reported) | 81.9 mW at TT | rel10 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open: `ir` (tool row); `--release` FAIL on `ir` alone, 29 passed | rel10 |
-| Top setup, hold | >= 0 at SS and FF | +8.4 ps (SS), +2.6 ps (FF) | rel10 |
-| Top slew | 200 ps (SDC) | 180.7 ps at SS | rel10 |
-| Top clock | tree built, port registers near the mean | passes; mean arrival 484.2 ps at SS, port skew 23.3 ps of 47.05 ps, clock slew 26.4 ps of 60 ps | rel10 |
-| Top DRC, LVS | clean | pass (DRC on 213 of 1,065 windows, as the command draws them) | rel10 |
-| Top static IR drop | 2.5% | sign-off 6.92% VDD, 6.09% VSS (tool row); own check 1.34% VDD, 1.19% VSS (`make check-ir`) | rel10 |
-| Static IR drop, both levels | 3% a rail | VDD 0.18% + 1.34% = 1.52%, VSS 0.16% + 1.19% = 1.35% (way sign-off plus our check of the top) | rel10 |
-| Top power | (reported) | 669.8 mW at TT | rel10 |
-| Flat timing, both levels' netlists | >= 0 | setup +8.4 ps (func, SS), hold +2.6 ps (FF); through the ways' pins setup +56.4 ps, hold +27.7 ps | rel10 |
-| Utilization per way at floorplan | 54% | 53.96% (67.716 x 136.620 um die) | rel10 |
-| Channels between ways | at most 12 um | 10.812 um | rel10 |
-| Strip outline | 5:1, die 99,137.1 um2 | 702.054 x 141.210 um (4.97:1, 99,137 um2) | rel10 |
-| SLVT share of cells | at most 32% | 4.20% over both levels (top 2,901 of 48,982 cells, each way 714 of 19,539) | rel10 |
-| Hold buffers | under 10% of cell area | way 5.11%, top 8.06%, both levels 5.83% | rel10 |
-| H-tree tap arrivals | within 20 ps | 7.5 ps at SS, 6.2 ps at FF (both levels flat, extracted) | rel10 |
-| Clock insertion, skew at flops | 595 ps, 100 ps | 556.5 ps at SS; 62.4 ps at SS, 57.5 ps at FF | rel10 |
-| Spine against the ways' mean arrival | (tracked) | spine 3.6 ps early at SS and 16.4 ps at FF (rel5: 21.4 and 22.7 ps) | rel10 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels | rel10 |
-| Release 1.1 ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, open: `ir` (tool row); `--release` FAIL on `ir` alone, 30 passed; 94 cells added, 0 moved, 272 nets rerouted (goal at most 300); setup +10.8 ps, hold +2.6 ps, slew 180.7 ps | rel10 |
+| Way sign-off | SIGNOFF PASS | PASS, 28 passed; `--release` PASS, 29 passed | rel13 |
+| Way setup, hold | >= 0 at SS and FF | +10.9 ps, +3.7 ps (rel10 +12.3, +5.0) | rel13 |
+| Way `scan_en` in shift mode | >= 0 from 4,500 ps (setup) and 0 (hold) at the pin | setup +4,109.6 ps at SS, hold +42.8 ps at FF (not timed before rel13) | rel13 |
+| Way chain ports | >= 0 from 270 ps in and 660 ps out | inputs +322.3 ps, outputs +38.4 ps at SS (inputs +342.3 ps at 250 ps); hold +8.1 and +36.3 ps at FF | rel13 |
+| Way slew | 320 ps (kit) | 249.3 ps at SS | rel13 |
+| Way static IR drop | 0.5% | 0.195% (1.36 mV) | rel13 |
+| Way power | at most 60.0 mW | 53.02 mW at TT (rel10, ungated: 81.9 mW) | rel13 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open: `ir` (tool row); `--release` FAIL on `ir` alone, 29 passed | rel13 |
+| Top setup, hold | >= 0 at SS and FF | +17.4 ps (func, SS), +0.3 ps (FF, `s_axis_tdata[511]`) | rel13 |
+| Top shift mode, `scan_en` timed | >= 0 from 4,000 ps (setup) and 0 (hold) at the pin | every shift path: setup +3,690.0 ps at SS, hold +0.3 ps at FF (a packet input, not `scan_en`); `scan_en` was not timed before rel13 | rel13 |
+| Top clock | tree built, port registers near the mean | passes; mean arrival 450.5 ps at SS, port skew 43.9 ps of 47.05 ps, clock slew 27.6 ps of 60 ps | rel13 |
+| Top DRC, LVS | clean | pass | rel13 |
+| Top static IR drop | 2.5% | sign-off 4.47% VDD, 3.94% VSS (tool row); own check 1.23% VDD, 1.09% VSS (`make check-ir`) | rel13 |
+| Top power | at most 495 mW | 438.08 mW at TT | rel13 |
+| Flat timing, both levels' netlists | >= 0 | func setup +10.8 ps (SS), hold +0.3 ps (FF); through the ways' pins +81.5 ps, +12.3 ps; shift setup +3,646.6 ps, hold +0.3 ps | rel13 |
+| SLVT share of cells | at most 32% | 4.13% over both levels (top 2,923 of 49,387 cells, each way 683 of 19,212) | rel13 |
+| Hold buffers | under 10% of cell area | way 3.72%, top 8.44%, both levels 4.89% | rel13 |
+| Utilization per way at floorplan | 54% | 53.96% (67.716 x 136.620 um die) | fixed outline |
+| Channels between ways | at most 12 um | 10.812 um | fixed outline |
+| Strip outline | 5:1, die 99,137.1 um2 | 702.054 x 141.210 um (4.97:1, 99,137 um2) | fixed outline |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels | rel13 |
+| Release 1.1 ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, open: `ir` (tool row); `--release` FAIL on `ir` alone, 30 passed; 94 cells added, 0 moved, 272 nets rerouted (goal at most 300); setup +10.8 ps, hold +2.6 ps, slew 180.7 ps | rel10 (not rebuilt in rel13) |
 
 ## Release 1.0
 
@@ -361,12 +358,18 @@ and swap list, and wf8's sign-off passed 28 checks with only `record`
 open on the moved figures: setup +9.5 ps, hold +2.3 ps, worst slew
 283.5 ps, 52.962 mW against the goal of 60.0 mW.
 
-Not done yet: the release run of a commit with these changes (about 5 h
-on this machine), and with it the way on release 1.1's grid line, and the
-top and the ECO signed off on the gated way. `signoff/pending` lists
-the top's and the ECO's `ir` tool rows; the way's `record` row is left
-out, since the release run's `--record` writes the moved figures and an
-empty pending row would fail.
+rel13 (commit b6d635a, record `runs/kemi_fre/rel13_constraints.rst`)
+built the way on release 1.1's grid line with these changes and with the
+constraints of rel13. The way signed off: SIGNOFF PASS, 28 passed, and
+`--release` PASS, 29 passed, with setup +10.9 ps, hold +3.7 ps, worst
+slew 249.3 ps and 53.018 mW against the goal of 60.0 mW. Its hold repair
+now leaves an endpoint with less than 70 ps of setup to spare, since a
+delay cell and the route took about 60 ps from `input_key[63]` in two
+earlier ways of that run. The top built on it gave SIGNOFF OPEN, 28 passed, with only `ir` open on its tool row (4.47% and 3.94%; `make check-ir` 1.23% and 1.09%), setup +17.4 ps, hold +0.3 ps and 438.08 mW against the goal of 495 mW. The ECO was not rebuilt on the
+gated way, so release 1.2 still has no release run. `signoff/pending`
+lists the top's and the ECO's `ir` tool rows; the way's `record` row is
+left out, since a recording run writes the moved figures and an empty
+pending row would fail.
 
 ## RTL freeze
 
