@@ -122,7 +122,7 @@ named by their plusargs.
    * - R11
      - medium
      - With one credit free, a sweep and a beat can both take it at one edge, and the 25th record of a flush is lost.
-     - A sweep or read is issued only while two credits are free.
+     - A sweep or read is issued only while more credits are free than a beat could take at the same edge.
      - ``test=backpressure``
    * - R12
      - medium

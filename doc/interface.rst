@@ -243,7 +243,9 @@ A read returns one status record with the value of one register at that point
 of the order.
 
 Sweeps and reads enter the pipeline only in cycles in which no lookup enters.
-No sweep enters while the decoder holds commands of a configuration beat.
+No sweep enters from the second edge after the one that accepts a configuration
+beat to the edge that ends the cycle in which the decoder executes the beat's
+last command.
 Ageing sweeps run while ``CTRL.ENABLE`` is 1 and ``TIMEOUT`` is not zero. They
 walk the slots in the order index 0 of ways 0 to ``WAYS - 1``, then index 1,
 and so on, wrapping after index 255. The ageing walk starts at index 0 of

@@ -174,8 +174,9 @@ Export credits
 
 A credit stands for one place in the output FIFO. Every accepted beat takes a
 credit at once, and the parser returns it at edge 0 unless the beat starts a
-lookup. A sweep or read is issued only while two credits are free, since a
-beat may take one at the same edge. A lookup, sweep or read keeps its credit until its decision shows that
+lookup. A sweep or read is issued only while more credits are free than a
+beat could take at the same edge: two while ``s_axis_tready`` is high, one
+while it is low. A lookup, sweep or read keeps its credit until its decision shows that
 no record follows (edge 7), or until its record leaves the FIFO for the output
 register. ``s_axis_tready`` needs at least one free credit.
 
@@ -210,7 +211,7 @@ configuration beat, from an EtherType decode of the beat at the port. No beat
 follows until the decoder has finished.
 
 A read of any register, way or global, travels the lookup pipeline as a read
-operation. Like a sweep it needs two free credits. The decoder captures a global register's value when it executes
+operation. The decoder captures a global register's value when it executes
 the read and the value travels with the operation. It needs a free credit and a cycle with no lookup, which the
 decoder's hold on ``s_axis_tready`` provides. The addressed way emits the
 status record in its export slot. A global read is captured by the selector
@@ -219,8 +220,8 @@ and enters the packer through its third input in the same slot.
 Sweeps
 ------
 
-The selector issues a sweep in a cycle with no lookup or read when two
-credits are free and the decoder holds no command. A flush walks the
+The selector issues a sweep in a cycle with no lookup or read when the
+credits allow it (Export credits) and the decoder holds no command. A flush walks the
 ``WAYS x 256`` slots once; the ageing walk continues from where it stopped.
 The sweep's response comes from the named way. The decision is stage A and B
 as for a lookup, with the window, and produces an eviction when the rule of
@@ -639,8 +640,8 @@ and both became directed tests of the bench run ``test=protocol``, together
 with the traces of the pipeline model:
 
 * A sweep and a beat took the last credit at the same edge, so one record too
-  many reached the FIFO with the host stalled. Sweeps and reads now need two
-  free credits.
+  many reached the FIFO with the host stalled. Sweeps and reads now need
+  more free credits than a beat could take at the same edge.
 * A lookup beat accepted the cycle after a configuration beat entered the
   pipeline ahead of the frame's read. The ready register is now cleared at the
   edge that accepts a configuration beat.
