@@ -89,7 +89,7 @@ timing check's report of those paths.
 | Utilization per way at floorplan | 54% | 53.96% (67.716 x 136.620 um die) | fixed outline |
 | Channels between ways | at most 12 um | 10.812 um | fixed outline |
 | Strip outline | 5:1, die 99,137.1 um2 | 702.054 x 141.210 um (4.97:1, 99,137 um2) | fixed outline |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels | rel13 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top: lines 100%, branches 99.6% (281 of 282), mutants 28 of 30 and 18 of 20; way: 100% and 100%, 28 of 30 and 18 of 20 | rel13 |
 | Release 1.1 ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, open: `ir` (tool row); `--release` FAIL on `ir` alone, 30 passed; 94 cells added, 0 moved, 272 nets rerouted (goal at most 300); setup +10.8 ps, hold +2.6 ps, slew 180.7 ps | rel10 (not rebuilt in rel13) |
 
 ## Release 1.0
@@ -562,19 +562,25 @@ runs some of the steps, for example `make signoff SIGNOFF_STEPS="scan targets"`.
   macro path figure is an estimate; sign-off times those paths with a 10%
   derate. No path from a way's pin passes a register file, so no arc of the
   timing models rests on it (`write_timing_model` reads no derate).
-- Three mutants of the default draw survive the bench, each unreachable from
-  the ports in a short run: `TIMEOUT` bit 27 stuck at 0 in the threshold
-  (visible only once the tick counter passes 2^27 ticks, about 26 minutes of
-  simulation at one tick a cycle), a bank-0 macro read enable stuck at 1
-  (extra reads whose data is never captured), and the stamp wrap select of
-  the victim choice (needs the 40-bit tick counter to wrap). The way's draw
-  leaves the same read enable and a hash address load that only a chain
-  protocol outside the specification could expose. A second draw (seed 2)
-  left four. The `hazards` run kills one of them, and the `sweeps` run kills
-  the one on `entry_evict` of way 7 by sending a new pair 2 to 6 cycles
-  after an ageing eviction. The two left are an inverted clock at a hash
-  clock gate of way 3 and `wrapped[op_way]` stuck at 0 in the sweep's age
-  test, which needs the stamp to wrap.
+- rel13's draw (the default seed, on release 1.2's RTL) leaves four
+  survivors at each level. Five of them change only when a bank 0
+  register file is clocked or read, never what it stores or what reaches an
+  output (`rtl/kemi_way_store.sv`): at the top, way 7's bank 0 write gate
+  enable stuck at 1 (the write clock then pulses while the macros' write
+  enable is 0) and way 6's bank 0 read enable term stuck at 1 (reads that
+  no output uses); in the way, the two terms of bank 0's read enable stuck
+  at 1 and a macro's write enable stuck at 1, which matters only in
+  cycles in which its gated write clock does not pulse. The command sets
+  such RAM-pin survivors aside where its analysis finishes; in rel13 it set
+  none of these aside. The other three need a
+  long run or a protocol outside the specification: at the top, `TIMEOUT`
+  bit 27 stuck at 0 in the ageing threshold (visible only once the tick
+  counter passes 2^27 ticks, about 26 minutes of simulation at one tick a
+  cycle) and `op_way` bit 0 stuck at 1 in the sweep's `wrapped` select
+  (needs the 40-bit stamp to wrap); in the way, a hash address load that
+  only a chain protocol outside the specification could expose. Earlier
+  draws' survivors were answered by the `hazards` run and by the `sweeps`
+  run, which sends a new pair 2 to 6 cycles after an ageing eviction.
 - The way's east pin column is its densest spot (85 to 100% in 5 um bins
   behind the pins). It routed clean, but a pin pitch of three tracks would
   leave more room.
