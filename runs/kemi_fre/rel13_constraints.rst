@@ -179,10 +179,46 @@ the top) and the views' model check.
 
 The run's flat timing check was the one of b6d635a, which has no report
 of the ``scan_en`` and chain paths alone (its ``ports.rpt`` came later,
-in 515173b), so the top's ``scan_en`` slack is known here only as part of
-every shift path, and the flat chain paths only as part of the paths
-through the ways' pins. On the top's tree stage (placement parasitics)
-``scan_en`` hold in shift mode read +60.8 ps at FF.
+in 515173b). That check (``make check-flat-timing``, step ``flat_timing``
+of ``scripts/signoff_steps.sh``) ran again at 71b2de5 on rel13's routed
+levels, in the same clone, and passed in 5 min 20 s with the figures
+above. Its ``ports.rpt`` tables, both netlists flat with their extraction
+(worst slack in ps; ``scan_en`` is held at 0 in func mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - ``scan_en`` setup
+     - ``scan_en`` hold
+     - chain inputs setup
+     - chain inputs hold
+   * - func, SS
+     - not timed
+     - not timed
+     - +81.5
+     - +68.1
+   * - func, FF
+     - not timed
+     - not timed
+     - +271.5
+     - +12.3
+   * - shift, SS
+     - +3,646.6
+     - +128.0
+     - +5,515.5
+     - +68.1
+   * - shift, FF
+     - +4,460.7
+     - +64.2
+     - +5,705.5
+     - +12.3
+
+The worst ``scan_en`` setup ends at an export stage of ``g_way[0]`` and
+its worst hold at ``u_selector.u_decision.decide_slot[6][5]``; the worst
+chain input setup is ``scan_in[2]`` to a chain register of ``g_way[1]``.
+On the top's tree stage (placement parasitics) ``scan_en`` hold in shift
+mode read +60.8 ps at FF.
 
 Not run, and not checked
 ------------------------

@@ -78,7 +78,7 @@ timing check's report of those paths.
 | Way power | at most 60.0 mW | 53.02 mW at TT (rel10, ungated: 81.9 mW) | rel13 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open: `ir` (tool row); `--release` FAIL on `ir` alone, 29 passed | rel13 |
 | Top setup, hold | >= 0 at SS and FF | +17.4 ps (func, SS), +0.3 ps (FF, `s_axis_tdata[511]`) | rel13 |
-| Top shift mode, `scan_en` timed | >= 0 from 4,000 ps (setup) and 0 (hold) at the pin | every shift path: setup +3,690.0 ps at SS, hold +0.3 ps at FF (a packet input, not `scan_en`); `scan_en` was not timed before rel13 | rel13 |
+| Top shift mode, `scan_en` timed | >= 0 from 4,000 ps (setup) and 0 (hold) at the pin | every shift path: setup +3,690.0 ps at SS, hold +0.3 ps at FF (a packet input, not `scan_en`); `scan_en` alone, flat: setup +3,646.6 ps at SS, hold +64.2 ps at FF (flat check's `ports.rpt`, run on rel13's levels at 71b2de5); `scan_en` was not timed before rel13 | rel13 |
 | Top clock | tree built, port registers near the mean | passes; mean arrival 450.5 ps at SS, port skew 43.9 ps of 47.05 ps, clock slew 27.6 ps of 60 ps | rel13 |
 | Top DRC, LVS | clean | pass | rel13 |
 | Top static IR drop | 2.5% | sign-off 4.47% VDD, 3.94% VSS (tool row); own check 1.23% VDD, 1.09% VSS (`make check-ir`) | rel13 |
