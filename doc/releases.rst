@@ -295,8 +295,13 @@ constraints of rel13. The way signed off: SIGNOFF PASS, 28 passed, and
 slew 249.3 ps and 53.018 mW against the goal of 60.0 mW. Its hold repair
 now leaves an endpoint with less than 70 ps of setup to spare, since a
 delay cell and the route took about 60 ps from ``input_key[63]`` in two
-earlier ways of that run. The top built on it gave SIGNOFF OPEN, 28 passed, with only ``ir`` open on its tool row (4.47% and 3.94%; ``make check-ir`` 1.23% and 1.09%), setup +17.4 ps, hold +0.3 ps and 438.08 mW against the goal of 495 mW. The ECO was not rebuilt on the
-gated way, so release 1.2 still has no release run. ``signoff/pending``
+earlier ways of that run. The top built on it gave SIGNOFF OPEN, 28 passed, with only ``ir`` open on its tool row (4.47% and 3.94%; ``make check-ir`` 1.23% and 1.09%), setup +17.4 ps, hold +0.3 ps and 438.08 mW against the goal of 495 mW. Release 1.1's ECO,
+made on rel13's top in a clone of 71b2de5 (eco13, record
+``runs/kemi_fre/eco13_on_rel13.rst``), gave SIGNOFF OPEN, 29 passed, with
+only ``ir`` open on its tool row, and ``--release`` SIGNOFF FAIL on ``ir``
+alone, 30 passed: 93 cells added, none moved, 254 nets rerouted, setup
++17.4 ps and hold +0.2 ps. Release 1.2 still has no release run, since
+rel13's stages ran at two commits and eco13 in a third clone. ``signoff/pending``
 lists the top's and the ECO's ``ir`` tool rows; the way's ``record`` row is
 left out, since a recording run writes the moved figures and an empty
 pending row would fail.

@@ -13,18 +13,18 @@ kemi_fre,synth_cells,36274
 kemi_fre,timed_endpoints,55344
 kemi_fre,wire_length_um,509970
 kemi_fre_eco,bench_packets_per_cycle,1
-kemi_fre_eco,cell_area_um2,7625.72
+kemi_fre_eco,cell_area_um2,7663.89
 kemi_fre_eco,core_area_um2,95512.8
 kemi_fre_eco,die_area_um2,99137
 kemi_fre_eco,excepted_endpoints,0
-kemi_fre_eco,exceptions,2
-kemi_fre_eco,hold_slack_ns,0.002578
+kemi_fre_eco,exceptions,1
+kemi_fre_eco,hold_slack_ns,0.000204
 kemi_fre_eco,period_ns,0.941
-kemi_fre_eco,power_mw,669.85
-kemi_fre_eco,setup_slack_ns,0.01082
+kemi_fre_eco,power_mw,438.085
+kemi_fre_eco,setup_slack_ns,0.017388
 kemi_fre_eco,synth_cells,36753
-kemi_fre_eco,timed_endpoints,45638
-kemi_fre_eco,wire_length_um,504110
+kemi_fre_eco,timed_endpoints,55344
+kemi_fre_eco,wire_length_um,510262
 kemi_way,bench_packets_per_cycle,1
 kemi_way,cell_area_um2,2929.57
 kemi_way,core_area_um2,8814.66

@@ -13,22 +13,25 @@ each with 256 records in eight `fakeregfile_128x64` macros, 64 macros in all.
 ![Routed top (run rel13): eight ways, the spine between W3 and W4, pins over the spine](runs/kemi_fre/rel13_routed.png)
 
 **Status: rel13, a fresh build of main at commit b6d635a, signed off the
-way (SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed) and left the top SIGNOFF OPEN with only `ir` open on its tool
-row (28 passed; `--release` FAIL on `ir` alone, 29 passed).
-It is the first run with `scan_en` timed in shift mode at both levels and
-the way's chain inputs at 270 ps (record
-`runs/kemi_fre/rel13_constraints.rst`), and it builds release 1.2's
-design, whose register files' clocks are gated per bank. The release 1.1 ECO was not rebuilt in rel13. Release 1.1
-(run rel10, commit c05d568) is the released design, signed off against the
-constraints before rel13's, in which `scan_en` was timed in no mode and
-the chain budgets left 3 ps uncovered.**
+way (SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed) and left the
+top SIGNOFF OPEN with only `ir` open on its tool row (28 passed;
+`--release` FAIL on `ir` alone, 29 passed). Release 1.1's ECO, made on
+rel13's top (eco13), gave SIGNOFF OPEN with only `ir` open on its tool
+row (29 passed; `--release` FAIL on `ir` alone, 30 passed). rel13 is the
+first run with `scan_en` timed in shift mode at both levels and the way's
+chain inputs at 270 ps (record `runs/kemi_fre/rel13_constraints.rst`),
+and it builds release 1.2's design, whose register files' clocks are
+gated per bank. Release 1.1 (run rel10, commit c05d568) is the released
+design, signed off against the constraints before rel13's, in which
+`scan_en` was timed in no mode and the chain budgets left 3 ps
+uncovered.**
 
 | Release | Builds from | Release run | What it is |
 |---|---|---|---|
 | 1.0 | commit 4edab05 | rel5 | the first signed-off way and the top open on `ir` |
 | 1.0.1 | commit 5c1fe2e | rel7 | 1.0 rebuilt from a clean checkout |
 | 1.1 | commit c05d568 | rel10 | 1.0.1 with the 0x9100 tag ECO on the released top |
-| 1.2 | main (in progress) | none yet (rel12, of ae91980, failed the way's slew and the top's DRC and LVS; rel13, of b6d635a, built it without the ECO, with the constraints below) | the way's register file clocks gated per bank |
+| 1.2 | main (in progress) | none yet (rel12, of ae91980, failed the way's slew and the top's DRC and LVS; rel13, of b6d635a, built it with the constraints below, and eco13 made the ECO on its top) | the way's register file clocks gated per bank |
 
 Each release builds only from its own commit. Main can no longer rebuild
 1.0.1's way or 1.1's top: the way's mirroring lists, which set rel7's
@@ -60,7 +63,7 @@ timing check's report of those paths.
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, open: `ir` (tool row); `--release` FAIL on `ir` alone, 29 passed | rel13 |
 | Top setup, hold | >= 0 at SS and FF | +17.4 ps (func, SS), +0.3 ps (FF, `s_axis_tdata[511]`) | rel13 |
 | Top shift mode, `scan_en` timed | >= 0 from 4,000 ps (setup) and 0 (hold) at the pin | every shift path: setup +3,690.0 ps at SS, hold +0.3 ps at FF (a packet input, not `scan_en`); `scan_en` alone, flat: setup +3,646.6 ps at SS, hold +64.2 ps at FF (flat check's `ports.rpt`, run on rel13's levels at 71b2de5); `scan_en` was not timed before rel13 | rel13 |
-| Top clock | tree built, port registers near the mean | passes; mean arrival 450.5 ps at SS, port skew 43.9 ps of 47.05 ps, clock slew 27.6 ps of 60 ps | rel13 |
+| Top clock | taps within 20 ps, insertion at most 595 ps, skew at flops at most 100 ps; port registers near the mean | taps within 10.5 ps, insertion 537.1 ps, skew at flops 99.8 ps at SS (`make check-clock`); mean arrival 450.5 ps, port skew 43.9 ps of 47.05 ps, clock slew 27.6 ps of 60 ps | rel13 |
 | Top DRC, LVS | clean | pass | rel13 |
 | Top static IR drop | 2.5% | sign-off 4.47% VDD, 3.94% VSS (tool row); own check 1.23% VDD, 1.09% VSS (`make check-ir`) | rel13 |
 | Top power | at most 495 mW | 438.08 mW at TT | rel13 |
@@ -71,7 +74,7 @@ timing check's report of those paths.
 | Channels between ways | at most 12 um | 10.812 um | fixed outline |
 | Strip outline | 5:1, die 99,137.1 um2 | 702.054 x 141.210 um (4.97:1, 99,137 um2) | fixed outline |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top: lines 100%, branches 99.6% (281 of 282), mutants 28 of 30 and 18 of 20; way: 100% and 100%, 28 of 30 and 18 of 20 | rel13 |
-| Release 1.1 ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, open: `ir` (tool row); `--release` FAIL on `ir` alone, 30 passed; 94 cells added, 0 moved, 272 nets rerouted (goal at most 300); setup +10.8 ps, hold +2.6 ps, slew 180.7 ps | rel10 (not rebuilt in rel13) |
+| Release 1.1 ECO sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, open: `ir` (tool row); `--release` FAIL on `ir` alone, 30 passed; 93 cells added, 0 moved, 254 nets rerouted (goal at most 300); setup +17.4 ps, hold +0.2 ps, slew 176.5 ps (rel10: +10.8 ps, +2.6 ps) | eco13, on rel13's top (record `runs/kemi_fre/eco13_on_rel13.rst`) |
 
 ## Using it
 
