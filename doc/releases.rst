@@ -522,6 +522,11 @@ Open items and known weaknesses
 - The repair passes on global route (``grt_repair.tcl``) run 50 FastRoute
   rounds for each repeater's reroute; on rel5's routes, without overflow,
   they took 15 and 7 min, and 76 min on rel3's route with overflow.
+- The top's skew at the flops, the spread of every register's clock
+  arrival over both levels, reads 99.8 ps at SS against the limit of
+  100 ps in rel13 and eco13 (``make check-clock``). The spine's earliest
+  registers arrive at 437.4 ps and the ways' latest at 537.1 ps, and the
+  ways' mean (511.9 ps) stands 27.8 ps after the spine's (484.1 ps).
 - The spine sits early against the ways: 3.6 ps at SS and 16.4 ps at FF
   in rel7 (rel5: 21.4 and 22.7 ps; record
   ``runs/kemi_fre/spine_balance.rst``): the tree aims at the middle of the

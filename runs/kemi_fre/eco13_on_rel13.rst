@@ -93,5 +93,6 @@ Not checked
   (rel13 read the same), and leaves 0.2 ps. The spine's earliest
   registers (437.4 ps) and the ways' latest (537.1 ps) set it.
 - The ECO ran on rel13's build, whose stages were made at 3686a02 and
-  b6d635a. rel14, a fresh clone of 71b2de5, rebuilt the same way and top
-  (see its record), but not in time to make its own ECO.
+  b6d635a, so it is not part of a release run. rel14, a fresh clone of
+  71b2de5 started beside it, rebuilt the same way (the same DEF and GDS)
+  and the top's stages up to placement byte for byte.

@@ -139,6 +139,9 @@ The release notes list every open item and known weakness. The main ones:
 - The way's cell mirroring (`optimize_mirroring`) depends on the
   session's memory layout, so the way's stages run it at one thread in a
   fixed setting (`flow/common/mirror.sh`).
+- The top's skew at the flops reads 99.8 ps at SS against the limit of
+  100 ps (rel13, `make check-clock`), set by the spine's earliest
+  registers and the ways' latest.
 - The register file's Liberty view is typical only, so every macro path
   figure is an estimate.
 - Eight mutants survive at the two levels, five of which change only when
