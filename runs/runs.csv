@@ -102,3 +102,4 @@ rel13d,kemi_way,signoff,-13.7,n/a,8.1,0,0,2930,"fresh clone of 3686a02 (names ap
 rel13w,kemi_way,signoff,10.9,n/a,3.7,0,0,2930,"rel13: rel13d's clone from the way's hold repair on at b6d635a (no delay cell under 70 ps of setup spare; 47 HB1xp67, 14 endpoints left): 20 min 36 s; SIGNOFF PASS 28, --release PASS 29; power 53.018 mW (goal 60.0), worst slew 249.3 ps, IR 0.195%; scan_en shift setup +4,109.6 ps (SS), hold +42.8 ps (FF); chain inputs +322.3 ps (func SS)"
 rel13f,kemi_fre,signoff,17.4,n/a,0.3,0,0,7659,"rel13 top on rel13w's way (b6d635a): flow 2 h 26 min 55 s; SIGNOFF OPEN 28 passed, open ir (tool row 4.47%/3.94%), --release FAIL on ir alone (29 passed); 438.08 mW; shift setup +3,690.0 ps with scan_en timed; own checks pass (flat +10.8/+0.3, ir 1.23%/1.09%, SLVT 4.13%); ECO steps left out"
 eco13,kemi_fre_eco,signoff,17.4,n/a,0.2,0,0,7664,"release 1.1 ECO on rel13's top (clone of 71b2de5 on rel13's build): flow 1 h 45 min 35 s at 4 threads, 93 cells added, 37 removed, 0 moved, 254 nets rerouted (12 unchanged nets moved by the repair route), 16 SLVT swaps; SIGNOFF OPEN 29 passed, open ir (tool row 4.47%/3.94%), --release FAIL on ir alone (30 passed); 438.08 mW; own checks pass (flat +10.8/+0.2, ir 1.23%/1.09%, clock skew 99.8 ps of 100)"
+rel14,both,signoff,17.4,n/a,0.2,0,0,7664,"fresh clone of 71b2de5, make clean and SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1 SIGNOFF_CORES=10 make signoff in one invocation: way, top and ECO DEF and GDS byte for byte rel13's and eco13's (top odb differs in one byte, the build folder path); way SIGNOFF PASS, --release PASS; top SIGNOFF OPEN 28 passed, --release FAIL on ir alone (29); ECO SIGNOFF OPEN 29 passed, ir alone; every own check passed; eco_release still running when this landed"

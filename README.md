@@ -21,7 +21,7 @@ row (29 passed; `--release` FAIL on `ir` alone, 30 passed). rel13 is the
 first run with `scan_en` timed in shift mode at both levels and the way's
 chain inputs at 270 ps (record `runs/kemi_fre/rel13_constraints.rst`),
 and it builds release 1.2's design, whose register files' clocks are
-gated per bank. Release 1.1 (run rel10, commit c05d568) is the released
+gated per bank. rel14, a fresh clone of 71b2de5 in one `make signoff`, rebuilt rel13's way, top and ECO with the same DEF and GDS and the same verdicts (its ECO release bar had not ended when this landed). Release 1.1 (run rel10, commit c05d568) is the released
 design, signed off against the constraints before rel13's, in which
 `scan_en` was timed in no mode and the chain budgets left 3 ps
 uncovered.**
